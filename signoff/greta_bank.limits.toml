@@ -26,3 +26,9 @@ ir_drop_pct = 0.6              # of the 1.6% at measured full load (2% at 1.25 t
 [routing]
 top_layer = "TopMetal1"
 top_supply_layer = "TopMetal1"
+
+# Outline at the partition's 52% utilization, macros included: 2,130 x 919 um
+# at RTL freeze, with room for the cells that closure adds
+[[goal]]
+figure = "die_area_um2"
+max = 2000000

@@ -91,3 +91,9 @@ min = 99
 [[goal]]
 figure = "bench_max_deq_latency_cycles"
 max = 9
+
+# Outline: four partitions at their 52% outline, three 30 um channels and the
+# logic band, about twice as tall as wide (2,250 x 4,509 um at RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 10350000
