@@ -162,3 +162,8 @@ The plan was reviewed before design work by reading concrete cases through it: c
      - serious
      - After two cycles in a row refused by a mark write, the mark queue skips one write, unless it holds 30 or more marks.
      - Bench test audit_head_rate (run audit), which found it. The protocol models leave the auditor's port B accesses out.
+   * - S13
+     - A register write is accepted at the first ``axi_clk`` edge after ``rst_n`` falls, before the slave can know of the reset. The core never carries it out and the slave answers OKAY, so the write is lost without a sign. A read in the same window returns OKAY with 0.
+     - serious
+     - The core raises its acknowledge one ``clk`` cycle after it carries out an access, and clears its read data and error flag from ``reg_ready``, so an acknowledge seen high proves a clean access. The slave answers SLVERR with read data 0 when it sees the core in reset before the acknowledge. The accept window stays, because clearing the slave from the core's reset would undo S4.
+     - Bench test axi_reset_window, ``rst_n`` asserted in each ``clk`` cycle around a register write and a read.

@@ -213,7 +213,7 @@ Resets
      - Effect alone
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - Empties the buffer (every queue empty, 1,024 cells free), restores register defaults and clears counters. ``in_ready``, ``deq_ready`` and ``out_valid`` are low from the assertion until at most 8 cycles after the release. The AXI slave learns of the core reset at a ``clk`` edge, because its own flops must never be cleared asynchronously by the other domain's reset, so ``awready`` and ``arready`` go low at the first or second ``axi_clk`` edge after ``rst_n`` is asserted and stay low until the core is out of reset. A transaction accepted in that window, or accepted before it and not yet answered, completes with an OKAY response. Whether its write takes effect, and which value its read returns (the register's value or 0), is not defined.
+     - Empties the buffer (every queue empty, 1,024 cells free), restores register defaults and clears counters. ``in_ready``, ``deq_ready`` and ``out_valid`` are low from the assertion until at most 8 cycles after the release. The AXI slave learns of the core reset at a ``clk`` edge, because its own flops must never be cleared asynchronously by the other domain's reset, so a handshake can still complete at the first or second ``axi_clk`` edge after ``rst_n`` is asserted. ``awready`` and ``arready`` then stay low until the core is out of reset. Every register access that the core has not carried out is answered with SLVERR, as given below.
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles
      - Aborts the AXI transaction in progress without a response, and clears ``irq`` until the next ``axi_clk`` edge after the release. Configuration, counters and traffic are not affected. A register write whose response had not been given by the slave is either applied in full or not at all.
@@ -223,10 +223,73 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer of its own clock, so a release takes effect two or three edges later. Any lengths at or above the minimum, with any overlap and any phase, are allowed.
 
+A register access that meets a core reset is answered by what the core did with it. The outcome depends only on when ``rst_n`` is asserted, counted in ``clk`` cycles from the ``axi_clk`` edge H that completes the access's handshakes (``awvalid``/``awready`` and ``wvalid``/``wready`` for a write, ``arvalid``/``arready`` for a read). H + n is the ``clk`` edge n cycles after H, and cycle n is the time between H + n - 1 and H + n. In normal operation the core carries out the access at H + 4 and the slave raises ``bvalid`` or ``rvalid`` at H + 6, the third ``axi_clk`` edge after H.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 22 16 18
+
+   * - ``rst_n`` asserted
+     - Write
+     - Read
+     - Response
+     - ``bvalid`` or ``rvalid`` rises at
+   * - Before H, or in cycle 1
+     - Not applied
+     - ``rdata`` 0
+     - SLVERR
+     - H + 2
+   * - In cycle 2 or 3
+     - Not applied
+     - ``rdata`` 0
+     - SLVERR
+     - H + 4
+   * - In cycle 4
+     - Not applied
+     - ``rdata`` 0
+     - SLVERR
+     - H + 6
+   * - In cycle 5
+     - Applied at H + 4, and cleared by the reset within the cycle
+     - ``rdata`` 0
+     - SLVERR
+     - H + 6
+   * - After H + 5
+     - Applied at H + 4, and later restored to its default by the reset
+     - The register's value at H + 4
+     - As in the register map
+     - H + 6
+
+The first row covers the accept window. The last handshake can complete at the first ``axi_clk`` edge after the assertion, or at the second when ``rst_n`` falls in the ``clk`` cycle just before an ``axi_clk`` edge, and the core is then in reset before the access reaches it. An OKAY therefore always means that the core carried out the access, and a read answered OKAY returns the register's value. A write answered with SLVERR leaves nothing that the reset does not also do. After any core reset every register holds its default, whatever the responses were, so software that gets SLVERR from a listed address should take it that the core has been reset and program the registers again.
+
+An assertion within the setup window of a ``clk`` edge gives the outcome of either neighbouring row, and one at H + 5 can also delay the SLVERR response to H + 8.
+
 Registers
 ---------
 
-The registers are 32 bits wide at word addresses. Reads and writes of an address not listed, including an address that is not a multiple of four, return ``SLVERR`` and have no effect. Writes honour ``wstrb`` by byte, except that any write to a counter clears it, whatever its strobes. A write to a read-only register returns ``OKAY`` and has no effect. Reserved bits read 0.
+The registers are 32 bits wide at word addresses. Writes honour ``wstrb`` by byte, except that any write to a counter clears it, whatever its strobes. Reserved bits read 0. Every access gets one of these responses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 26 22
+
+   * - Access
+     - Response
+     - Write
+     - Read data
+   * - To a listed address, carried out by the core
+     - OKAY
+     - Applied. A read-only register is not changed
+     - The register's value
+   * - To an address not listed, including one that is not a multiple of four
+     - SLVERR
+     - No effect
+     - 0
+   * - Not carried out, because the core was in reset or went into reset first (see Resets)
+     - SLVERR
+     - Nothing that the reset does not also do
+     - 0
+
 
 .. list-table::
    :header-rows: 1

@@ -321,12 +321,16 @@ Resets
 
 The configuration registers and counters are in the core domain. The AXI domain holds the slave's handshake state and the output registers of the read data, the responses and ``irq``, so every AXI output leaves from an ``axi_clk`` flop. A register access passes to the core as a held word with a request flag. The core acts on it only once it has seen the flag high at three ``clk`` edges in a row, which always spans two ``axi_clk`` periods, so an AXI reset near the edge that loaded the word has cleared the flag before a partly loaded word could be used.
 
-Every flop that feeds the other domain is cleared synchronously through its D input from its own domain's synchronized reset, and the held address and data have no reset at all. An asynchronous assertion in one domain can then change a signal that the other domain samples only at a clock edge of its own domain, which the timing of the crossing covers.
+Every flop that feeds the other domain is cleared synchronously through its D input from its own domain's synchronized reset, and the held address and data have no reset at all. The core's read data and error flag are cleared one ``clk`` edge later than the rest, from ``reg_ready``, for the reason given below. An asynchronous assertion in one domain can then change a signal that the other domain samples only at a clock edge of its own domain, which the timing of the crossing covers.
 
 A reset of one domain alone does the following:
 
-- ``rst_n`` alone empties the buffer (every queue empty, the counter of never-used cells at 0, the free lists empty), restores register defaults and clears counters. NP and data contents are not touched. ``in_ready``, ``deq_ready`` and ``out_valid`` are low from the assertion. The AXI slave learns of the core reset from a flop of the core domain, so it refuses handshakes from the first or second ``axi_clk`` edge after the assertion until the core is out of reset. A transaction that it accepted before then and has not answered completes with OKAY, and its effect is not defined.
+- ``rst_n`` alone empties the buffer (every queue empty, the counter of never-used cells at 0, the free lists empty), restores register defaults and clears counters. NP and data contents are not touched. ``in_ready``, ``deq_ready`` and ``out_valid`` are low from the assertion. The AXI slave learns of the core reset from a flop of the core domain, so it refuses handshakes from the first or second ``axi_clk`` edge after the assertion until the core is out of reset. Every access that the core has not carried out by then is answered with SLVERR.
 - ``axi_rst_n`` alone aborts the AXI transaction in progress and clears the slave. Configuration, counters and traffic are not affected, and a register write is applied in full or not at all.
+
+The slave can't refuse a transfer at the first edges after ``rst_n`` falls, because it sees the core reset only through ``reg_ready``, and clearing the slave from the core's reset would bring back the metastability that review row S4 removes. It answers instead by what the core did. The core raises ``reg_ack`` one ``clk`` cycle after the edge at which it carries out the access, that is, writes the register or loads ``reg_rdata`` and ``reg_error``. ``reg_ack`` and the flag that marks the access as taken are cleared through D from ``rst_n``, while ``reg_rdata`` and ``reg_error`` are cleared from ``reg_ready``, so they never change at an edge that samples the assertion. An acknowledge that the slave sees high was thus made with ``rst_n`` still high a cycle after the access, which was therefore carried out cleanly, and the read data and error flag sampled with it belong to that access. The slave answers with the core's response (OKAY, or SLVERR for an address not listed) when it sees ``reg_ack``, and with SLVERR and read data 0 when it sees ``reg_ready`` low first.
+
+A write applied in the last ``clk`` cycle before the assertion therefore gets SLVERR, and the reset clears it at once, so it leaves no trace. A write acknowledged earlier gets OKAY, and the reset then restores the default, as it does for every earlier write. The acknowledge's extra cycle adds no latency, because the slave samples it at the same ``axi_clk`` edge as before.
 
 The minimum lengths come from the flops that are cleared through D, which need edges of their own clock while the reset is low, and from the other domain, which must see the result at one of its own edges. Both clocks must therefore run during a reset.
 
@@ -339,7 +343,7 @@ The minimum lengths come from the flops that are cleared through D, which need e
      - Least
      - Minimum
    * - ``rst_n``
-     - One ``clk`` edge for the flops cleared through D, then the next ``axi_clk`` edge at which the slave sees the core in reset.
+     - One ``clk`` edge for the flops cleared through D (a second for the read data and error flag), then the next ``axi_clk`` edge at which the slave sees the core in reset.
      - 3 ``clk``
      - 16 ``clk`` cycles
    * - ``axi_rst_n``
