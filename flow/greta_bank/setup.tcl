@@ -37,3 +37,9 @@ set max_routing_layer TopMetal1
 
 # Placement
 set place_density 0.45
+
+# Scan stitching: scan flops kept off the chains, each as an instance pattern
+# and its reason. A pattern is matched against the database's instance names,
+# in which a bus bit keeps the backslash of its brackets (s2_read\[3\]$_DFF_P_).
+# Every scan flop of the bank is on a chain.
+set scan_excluded {}

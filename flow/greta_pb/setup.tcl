@@ -39,3 +39,10 @@ set max_routing_layer TopMetal2
 
 # Placement
 set place_density 0.50
+
+# Scan stitching: scan flops kept off the chains, each as an instance pattern
+# and its reason. A pattern is matched against the database's instance names,
+# in which a bus bit keeps the backslash of its brackets. None is kept off.
+# The first stages of the reset synchronizers (meta) are on chains too, and
+# the stage never lets one end a chain.
+set scan_excluded {}

@@ -18,6 +18,44 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use
 
+# Scan masters by function, from the cell Liberty: a test_cell group, or pins
+# marked as scan data or scan enable. Each one's scan data input, scan output
+# and clock pin come from the same cell.
+set liberty_file [cell_lib slow]
+set liberty [open $liberty_file]
+set liberty_text [read $liberty]
+close $liberty
+set cell_starts {}
+foreach match [regexp -all -inline -indices {\n\s*cell\s*\(\s*"?\w+"?\s*\)} $liberty_text] {
+  lappend cell_starts [lindex $match 0]
+}
+lappend cell_starts [string length $liberty_text]
+set scan_pins [dict create]
+foreach start [lrange $cell_starts 0 end-1] end [lrange $cell_starts 1 end] {
+  set text [string range $liberty_text $start [expr {$end - 1}]]
+  regexp {cell\s*\(\s*"?(\w+)"?\s*\)} $text -> cell
+  set signals [dict create]
+  foreach {whole pin type} [regexp -all -inline {pin\s*\(\s*"?(\w+)"?\s*\)\s*\{[^{}]*?signal_type\s*:\s*"?(\w+)"?} $text] {
+    dict set signals $type $pin
+  }
+  if {[string first test_cell $text] < 0 && ![dict exists $signals test_scan_in] &&
+      ![dict exists $signals test_scan_enable]} {
+    continue
+  }
+  if {![dict exists $signals test_scan_in] || ![dict exists $signals test_scan_out] ||
+      ![regexp {clocked_on\s*:\s*"?\(?(\w+)} $text -> clock]} {
+    puts "ERROR scan cell $cell in $liberty_file has no scan data input, scan output or clock pin"
+    exit 1
+  }
+  dict set scan_pins $cell [dict create data [dict get $signals test_scan_in] \
+    output [dict get $signals test_scan_out] clock $clock]
+}
+if {![dict size $scan_pins]} {
+  puts "ERROR no scan cell in $liberty_file"
+  exit 1
+}
+puts "scan masters [join [dict keys $scan_pins] { }]"
+
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set lockup_latch sg13g2_dllrq_1
@@ -43,13 +81,52 @@ proc distance {a b} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
-# Scan flops by the clock net at their clock pin
-set branches {}
+proc pin_of {inst role} {
+  return [$inst findITerm [dict get $::scan_pins [[$inst getMaster] getName] $role]]
+}
+
+# Scan flops of every drive strength, less the level's exclusions, by the
+# clock net at their clock pin
+set scan_flops {}
+set masters_used [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $scan_flop} {
-    continue
+  set master [[$inst getMaster] getName]
+  if {[dict exists $scan_pins $master]} {
+    lappend scan_flops $inst
+    dict incr masters_used $master
   }
-  dict lappend branches [[$inst findITerm CLK] getNet] $inst
+}
+if {![llength $scan_flops]} {
+  puts "ERROR no scan flops in $design"
+  exit 1
+}
+puts "scan flops [llength $scan_flops]: [join [lmap {master count} $masters_used {list $master $count}] {, }]"
+
+set excluded [dict create]
+dict for {pattern reason} $scan_excluded {
+  if {[string trim $reason] eq ""} {
+    puts "ERROR scan exclusion $pattern has no reason"
+    exit 1
+  }
+  set matched 0
+  foreach inst $scan_flops {
+    if {[string match $pattern [$inst getName]]} {
+      dict set excluded $inst $pattern
+      incr matched
+    }
+  }
+  if {!$matched} {
+    puts "ERROR scan exclusion $pattern matches no scan flop"
+    exit 1
+  }
+  puts "excluded $matched: $pattern ($reason)"
+}
+
+set branches {}
+foreach inst $scan_flops {
+  if {![dict exists $excluded $inst]} {
+    dict lappend branches [[pin_of $inst clock] getNet] $inst
+  }
 }
 
 # Branches from west to east by their mean x, each one's flops by x
@@ -137,7 +214,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 # The Q net of a flop, made if Q is open
 proc output_net {flop} {
-  set output [$flop findITerm Q]
+  set output [pin_of $flop output]
   if {[$output getNet] eq "NULL"} {
     $output connect [odb::dbNet_create $::block [$flop getName]_q]
   }
@@ -150,6 +227,12 @@ proc add_cell {master name location} {
   $inst setLocation {*}$location
   $inst setPlacementStatus PLACED
   return $inst
+}
+
+# A deliberate fault for the stage's own bad input, applied to the chains
+# before they are stitched
+if {[info exists ::env(DAMAGE)]} {
+  source $::env(DAMAGE)
 }
 
 # Stitch. Each chain starts at a buffer by its scan_in pin and ends at a
@@ -185,22 +268,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   [$buffer findITerm X] connect $data
   set previous ""
   foreach flop [lindex $chains $chain] {
-    set clock [[$flop findITerm CLK] getNet]
-    if {$previous ne "" && $clock ne [[$previous findITerm CLK] getNet]} {
+    set clock [[pin_of $flop clock] getNet]
+    if {$previous ne "" && $clock ne [[pin_of $previous clock] getNet]} {
       set name scan_lockup_$latches
       set latch [add_cell $lockup_master $name [location $previous]]
       set tie [add_cell $tie_master ${name}_tie [location $previous]]
       set tie_net [odb::dbNet_create $block ${name}_reset]
       [$tie findITerm [lindex $tie_high 1]] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
-      [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+      [$latch findITerm GATE_N] connect [[pin_of $previous clock] getNet]
       [$latch findITerm D] connect $data
       set data [odb::dbNet_create $block ${name}_q]
       [$latch findITerm Q] connect $data
       incr latches
     }
-    [$flop findITerm SCD] disconnect
-    [$flop findITerm SCD] connect $data
+    [pin_of $flop data] disconnect
+    [pin_of $flop data] connect $data
     set data [output_net $flop]
     set previous $flop
   }
@@ -212,6 +295,82 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts "chain $port: [llength [lindex $chains $chain]] flops, from [[lindex $chains $chain 0] getName] to [[lindex $chains $chain end] getName]"
 }
 puts "lockup latches $latches"
+
+# Every scan flop outside the exclusions must now be on a chain. The chains
+# are traced again from the scan_in pins through the nets just made, so that
+# a flop the ordering lost is caught as well as a broken link.
+set on_chain [dict create]
+set problems {}
+foreach port $ports {
+  set net [[$block findBTerm scan_in\[$port\]] getNet]
+  set flops 0
+  while {1} {
+    set next {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[dict exists $scan_pins $master] && $pin eq [dict get $scan_pins $master data]} {
+        lappend next [list $inst flop]
+      } elseif {[string match scan_lockup_* [$inst getName]] && $pin eq "D"} {
+        lappend next [list $inst latch]
+      } elseif {[string match scan_*_buffer_$port [$inst getName]] && $pin eq "A"} {
+        lappend next [list $inst buffer]
+      }
+    }
+    if {[llength $next] != 1} {
+      lappend problems "chain $port [expr {[llength $next] ? {forks} : {ends}}] after $flops flops at [$net getName]"
+      break
+    }
+    lassign [lindex $next 0] inst kind
+    if {$kind eq "flop"} {
+      if {[dict exists $on_chain $inst]} {
+        lappend problems "chain $port loops at [$inst getName]"
+        break
+      }
+      dict set on_chain $inst $port
+      incr flops
+      set net [[pin_of $inst output] getNet]
+    } elseif {$kind eq "latch"} {
+      set net [[$inst findITerm Q] getNet]
+    } elseif {[$inst getName] eq "scan_in_buffer_$port"} {
+      set net [[$inst findITerm X] getNet]
+    } else {
+      set port_net [[$inst findITerm X] getNet]
+      if {$port_net eq "NULL" || [$block findBTerm scan_out\[$port\]] ni [$port_net getBTerms]} {
+        lappend problems "chain $port does not reach scan_out\[$port\]"
+      }
+      break
+    }
+    if {$net eq "NULL"} {
+      lappend problems "chain $port ends after $flops flops at an open output"
+      break
+    }
+  }
+}
+set unchained {}
+foreach inst $scan_flops {
+  if {[dict exists $excluded $inst]} {
+    if {[dict exists $on_chain $inst]} {
+      lappend problems "excluded flop [$inst getName] is on chain [dict get $on_chain $inst]"
+    }
+  } elseif {![dict exists $on_chain $inst]} {
+    lappend unchained [$inst getName]
+  }
+}
+if {[llength $unchained]} {
+  lappend problems "[llength $unchained] of [llength $scan_flops] scan flops are on no chain: [join [lrange $unchained 0 9] {, }][expr {[llength $unchained] > 10 ? {, ...} : {}}]"
+}
+puts "scan flops on chains [dict size $on_chain] of [llength $scan_flops], excluded [dict size $excluded]"
+if {[llength $problems]} {
+  foreach problem $problems {
+    puts "ERROR $problem"
+  }
+  exit 1
+}
 
 # The functional SDC holds scan_en and test_mode by case analysis, so
 # placement left them without a port buffer and a tree. Lifted here, the
