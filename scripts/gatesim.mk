@@ -95,3 +95,21 @@ gatesim-faults-bench:
 	  --sdc constraints/greta_pb.sdc --spef $(GATESIM_SPEF_greta_pb) \
 	  $(foreach bank,$(GATESIM_BANKS),--block-spef $(bank)=$(GATESIM_SPEF_greta_bank)) \
 	  --out $(GATESIM)/faults/power_gates_open,idle at)
+
+# Standard-cell power of the power check's three workloads by unit and by
+# clock-network section, in one sta session. It reads what gatesim-power
+# left, so that must have run on the same netlists. The merged parasitics
+# are the same file for every workload, so the idle one is read.
+GATESIM_POWER := $(GATESIM)/power
+GATESIM_BREAKDOWN_SAIF ?= $(foreach load,idle quarter full,--saif $(load)=$(GATESIM_POWER)/greta_pb_$(load).saif)
+GATESIM_BREAKDOWN_SCOPE ?= greta_pb
+GATESIM_BREAKDOWN_OUT ?= $(GATESIM_POWER)/breakdown
+GATESIM_BREAKDOWN_REPORT ?= $(GATESIM_POWER)/breakdown.txt
+
+.PHONY: gatesim-power-breakdown
+
+gatesim-power-breakdown:
+	python3 $(GATESIM_SCRIPTS)/power_breakdown.py --top greta_pb $(call gatesim_netlists,greta_pb) \
+	  --sdc constraints/greta_pb.sdc --spef $(GATESIM_POWER)/merged_idle.spef $(GATESIM_BREAKDOWN_SAIF) \
+	  --scope $(GATESIM_BREAKDOWN_SCOPE) --reference $(GATESIM_POWER)/power.json \
+	  --out $(GATESIM_BREAKDOWN_OUT) --report $(GATESIM_BREAKDOWN_REPORT)
