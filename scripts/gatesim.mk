@@ -78,6 +78,9 @@ gatesim-faults:
 	$(call gatesim_expect_failure,scan_broken_link,python3 $(GATESIM_SCRIPTS)/scan_chains.py --top greta_bank \
 	  --netlist $(GATESIM_FAULT_NETLIST) --sdc constraints/greta_bank_shift.sdc \
 	  --edit tests/cases/scan_broken_link.edit --out $(GATESIM)/faults/scan_broken_link,without reaching a scan_out port)
+	$(call gatesim_expect_failure,scan_flop_unchained,python3 $(GATESIM_SCRIPTS)/scan_chains.py --top greta_bank \
+	  --netlist $(GATESIM_FAULT_NETLIST) --sdc constraints/greta_bank_shift.sdc \
+	  --edit tests/cases/scan_flop_unchained.edit --out $(GATESIM)/faults/scan_flop_unchained,1 of [0-9]* scan flops are on no chain .cmd_addr)
 	$(call gatesim_expect_failure,deq_latency_late,python3 $(GATESIM_SCRIPTS)/top_bench.py latency \
 	  --transcript tests/cases/deq_latency_late.log \
 	  --out $(GATESIM)/faults/deq_latency_late,dequeue latency 10 cycles)

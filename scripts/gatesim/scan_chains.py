@@ -11,6 +11,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).parent))
 import cells as cell_info  # noqa: E402
 import common  # noqa: E402
 import netlist  # noqa: E402
+from cell_models import parse_liberty  # noqa: E402
 
 PATTERN_MARGIN = 300
 
@@ -133,15 +134,36 @@ def describe(module, candidate):
     return module.instances[target][1]
 
 
-def count_flops(modules, cells, name):
-    module = modules[name]
-    total = 0
-    for cell_name, _, _ in module.instances:
+def scan_cells(path):
+    """Scan cells by their scan cell definition, whatever their name or
+    drive strength: a test_cell group, or pins marked as scan data or scan
+    enable. Returns each one's scan data pin."""
+    root = parse_liberty(pathlib.Path(path).read_text())
+    found = {}
+    for library in root.find("library"):
+        for group in library.find("cell"):
+            tests = group.find("test_cell")
+            pins = group.find("pin") + [pin for test in tests for pin in test.find("pin")]
+            signals = {pin.attributes["signal_type"]: pin.args[0] for pin in pins if "signal_type" in pin.attributes}
+            if not tests and "test_scan_in" not in signals and "test_scan_enable" not in signals:
+                continue
+            if "test_scan_in" not in signals:
+                raise common.CheckFailed(f"can't run: scan cell {group.args[0]} in {path} has no scan data pin")
+            found[group.args[0]] = signals["test_scan_in"]
+    if not found:
+        raise common.CheckFailed(f"can't run: no scan cell in {path}")
+    return found
+
+
+def scan_flops(modules, scan, name, path=""):
+    """Every instance of a scan cell under module name, by hierarchical name."""
+    found = []
+    for cell_name, instance, _ in modules[name].instances:
         if cell_name in modules:
-            total += count_flops(modules, cells, cell_name)
-        elif cell_name in cells and cells[cell_name].scan_data:
-            total += 1
-    return total
+            found += scan_flops(modules, scan, cell_name, f"{path}{instance}/")
+        elif cell_name in scan:
+            found.append(f"{path}{instance}")
+    return found
 
 
 def case_analysis(sdc_path):
@@ -243,6 +265,12 @@ def main():
         if args.top not in modules:
             raise common.CheckFailed(f"can't run: no module {args.top} in {', '.join(map(str, netlists))}")
         cells = cell_info.load([common.require(common.CELL_LIBERTY)])
+
+        # The tracer takes a flop's scan data pin from its scan cell
+        # definition, so that tracing and counting follow one rule
+        scan = scan_cells(common.CELL_LIBERTY)
+        for cell in cells.values():
+            cell.scan_data = scan.get(cell.name)
         top = modules[args.top]
         tracer = Tracer(modules, cells)
 
@@ -262,16 +290,26 @@ def main():
             ends.add(end)
             chains.append({"scan_in": bit, "scan_out": end, "flops": len(flops), "lockup_latches": len(latches),
                            "inverted": inverted, "first": flops[0][1] if flops else None,
-                           "last": flops[-1][1] if flops else None})
+                           "last": flops[-1][1] if flops else None, "members": [flop[1] for flop in flops]})
             print(f"{bit} -> {end}: {len(flops)} flops, {len(latches)} lockup latches"
                   f"{', inverted' if inverted else ''}")
-        (out / "chains.json").write_text(json.dumps(chains, indent=1) + "\n")
 
-        total = count_flops(modules, cells, args.top)
+        # Scan flops of the netlist against the flops on the chains
+        found = scan_flops(modules, scan, args.top)
+        total = len(found)
         stitched = sum(chain["flops"] for chain in chains)
+        on_chain = {member for chain in chains for member in chain.pop("members")}
+        (out / "chains.json").write_text(json.dumps(chains, indent=1) + "\n")
+        unchained = sorted(set(found) - on_chain)
+        print(f"{total} scan flops in the netlist, {stitched} on chains")
         problems = []
-        if stitched != total:
-            problems.append(f"{total - stitched} of {total} scan flops are on no chain")
+        if unchained:
+            (out / "unchained.txt").write_text("\n".join(unchained) + "\n")
+            names = ", ".join(unchained[:5]) + (", ..." if len(unchained) > 5 else "")
+            problems.append(f"{len(unchained)} of {total} scan flops are on no chain ({names}; all in "
+                            f"{out / 'unchained.txt'})")
+        if not total:
+            problems.append("no scan flop in the netlist")
         for chain in chains:
             if chain["inverted"]:
                 problems.append(f"{chain['scan_in']} inverts its data")
@@ -308,6 +346,7 @@ def main():
         # A bit driven after one falling edge leaves a chain of n flops after
         # the n-th falling edge that follows
         rows = []
+        shifted = 0
         for chain in chains:
             in_index = inputs.index(chain["scan_in"])
             out_index = outputs.index(chain["scan_out"])
@@ -322,12 +361,16 @@ def main():
             elif length != chain["flops"]:
                 status = "length differs"
                 problems.append(f"{chain['scan_in']} shifts in {length} cycles, traced {chain['flops']} flops")
+            else:
+                shifted += length
             rows.append(f"{chain['scan_in']:<12} {chain['scan_out']:<13} {chain['flops']:>6} "
                         f"{chain['lockup_latches']:>7} {str(chain['measured']):>9}  {status}")
+        if shifted != total:
+            problems.append(f"{shifted} of {total} scan flops shifted through the chains")
         report = ["chain        end           flops lockups  measured",
                   *rows,
-                  f"{len(chains)} chains, {stitched} of {total} scan flops, {cycles} shift cycles at "
-                  f"{next(iter(clocks.values()))} ns, held: "
+                  f"{len(chains)} chains, {total} scan flops in the netlist, {stitched} on chains, "
+                  f"{shifted} shifted, {cycles} shift cycles at {next(iter(clocks.values()))} ns, held: "
                   + ", ".join(f"{port}={value}" for port, value in sorted(held.items()))]
         (out / "report.txt").write_text("\n".join(report) + "\n")
         print("\n".join(report))
@@ -335,7 +378,8 @@ def main():
         if problems:
             raise common.CheckFailed("scan shift: " + "; ".join(problems[:6]))
         lengths = [chain["flops"] for chain in chains]
-        return f"scan shift: {len(chains)} chains of {min(lengths)} to {max(lengths)} flops pass the pattern"
+        return (f"scan shift: {len(chains)} chains of {min(lengths)} to {max(lengths)} flops pass the pattern, "
+                f"{shifted} of {total} scan flops shifted")
 
     common.run_check(args.key, check)
 
