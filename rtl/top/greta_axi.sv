@@ -2,10 +2,11 @@
 //
 // The slave takes one transaction at a time, a write (address and data
 // together) ahead of a read. It holds the access as a word for greta_regs and
-// raises a request flag, then answers once the core domain acknowledges, or at
-// once with OKAY if the core goes into reset meanwhile. The flags that the core
-// samples are cleared through D, so a reset of this side changes them only at
-// an axi_clk edge and never in the core's setup window.
+// raises a request flag, then answers with the core's response once the core
+// domain acknowledges, or with SLVERR and read data 0 if it sees the core in
+// reset first. The flags that the core samples are cleared through D, so a
+// reset of this side changes them only at an axi_clk edge and never in the
+// core's setup window.
 
 module greta_axi (
   input  logic        axi_clk,
@@ -102,10 +103,10 @@ module greta_axi (
             state <= RESPOND;
             if (reg_write) begin
               s_axi_bvalid <= 1'b1;
-              bresp_error <= reg_ack & reg_error;
+              bresp_error <= ~reg_ack | reg_error;
             end else begin
               s_axi_rvalid <= 1'b1;
-              rresp_error <= reg_ack & reg_error;
+              rresp_error <= ~reg_ack | reg_error;
               s_axi_rdata <= reg_ack ? reg_rdata : 32'd0;
             end
           end

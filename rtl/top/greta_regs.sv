@@ -5,7 +5,9 @@
 // always spans two axi_clk periods. An AXI reset near the edge that loaded the
 // word clears the flag at the next axi_clk edge, so a word that may have been
 // loaded only in part is never used. The flops that greta_axi samples are
-// cleared through D, so an assertion of rst_n moves them only at an edge.
+// cleared through D, so an assertion of rst_n moves them only at an edge, and
+// the acknowledge follows the access by one cycle so that it proves the access
+// was made before any core reset.
 
 module greta_regs (
   input  logic        clk,
@@ -74,6 +76,7 @@ module greta_regs (
   logic                 seen_1;
   logic                 seen_2;
   logic                 seen_3;
+  logic                 taken;
   logic                 strobe;
   logic                 write_strobe;
   logic                 read_strobe;
@@ -104,7 +107,7 @@ module greta_regs (
     end
   end
 
-  assign strobe = seen_1 & seen_2 & seen_3 & ~reg_ack;
+  assign strobe = seen_1 & seen_2 & seen_3 & ~taken;
   assign write_strobe = strobe & reg_write;
   assign read_strobe = strobe & ~reg_write;
 
@@ -142,19 +145,34 @@ module greta_regs (
     endcase
   end
 
-  // Handshake and read data, cleared through D
+  // Handshake, cleared through D. reg_ack rises one cycle after the access,
+  // so an acknowledge made with rst_n high shows that the access was made
+  // cleanly. taken is cleared through D too, so the strobe stays low at the
+  // acknowledge's edge even while rst_n falls.
   // verilator lint_off SYNCASYNCNET
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reg_ready <= 1'b0;
+      taken <= 1'b0;
       reg_ack <= 1'b0;
-      reg_error <= 1'b0;
-      reg_rdata <= '0;
       irq_pending <= 1'b0;
     end else begin
       reg_ready <= 1'b1;
-      reg_ack <= seen_1 & seen_2 & seen_3;
+      taken <= seen_1 & seen_2 & seen_3;
+      reg_ack <= taken;
       irq_pending <= |(irq_status & irq_enable);
+    end
+  end
+  // verilator lint_on SYNCASYNCNET
+
+  // Response and read data, cleared from reg_ready one edge after the rest.
+  // They must not sample rst_n at the edge at which reg_ack does, or the two
+  // could resolve differently and pair an acknowledge with cleared data.
+  always_ff @(posedge clk) begin
+    if (!reg_ready) begin
+      reg_error <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
       if (strobe) begin
         reg_error <= ~mapped;
       end
@@ -163,7 +181,6 @@ module greta_regs (
       end
     end
   end
-  // verilator lint_on SYNCASYNCNET
 
   // Configuration and injection registers
   always_ff @(posedge clk or negedge rst_n) begin
