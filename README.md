@@ -50,7 +50,7 @@ Open, each with its row in `signoff/pending`:
 - The top's `levels` check fails while the bank's own run fails.
 - The antenna rule on nets across the banks' edges is not judged by sign-off, because the bank's abstract has no antenna areas; the stricter deck described for partitions has not been run.
 - At a release the bank's design bench alone binds, and it catches 86.7% and 75% of the bank's mutants, with 98.8% of lines and 94.1% of branches.
-- The AXI slave can accept a transaction at the first or second `axi_clk` edge after `rst_n` falls; it completes with OKAY and may have no effect. This departure from the reset rule is kept because clearing the slave from the core's reset would bring back the metastability that review row S4 removes.
+- The AXI slave can accept a transaction at the first or second `axi_clk` edge after `rst_n` falls. It completes with SLVERR and read data 0, as does every access that the core has not carried out when its reset comes (review row S13), and the bench test that checks this, axi_reset_window, is not written yet. This departure from the reset rule is kept because clearing the slave from the core's reset would bring back the metastability that review row S4 removes.
 
 ## Tools
 
