@@ -72,10 +72,12 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
   -distance_between_buffers $tree_buffer_distance -repair_clock_nets -dont_use_dummy_load
 
 # The tree builder leaves more than 8 sinks on some roots of compact
-# branches, so each such net gets a level of buffers, 8 sinks to one, from
-# west to east
-proc split_clock_net {net} {
-  global block tree_root_buffer
+# branches, and leaves some leaf nets spanning far more than their slew
+# allows (one buffer in the middle of four bank flops 1,400 um apart). Each
+# such net gets a level of buffers, one at the centre of each group of at
+# most 8 sinks within the leaf span. The sinks are cut in halves across
+# their longer side until every group fits.
+proc clock_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -83,19 +85,44 @@ proc split_clock_net {net} {
       lappend loads [list $x $y $iterm]
     }
   }
-  set loads [lsort -integer -index 0 $loads]
-  set groups [expr {([llength $loads] + 7) / 8}]
+  return $loads
+}
+
+proc span {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc group_loads {loads} {
+  global tree_leaf_span dbu
+  set count [llength $loads]
+  if {$count <= 8 && [span $loads] <= $tree_leaf_span * $dbu} {
+    return [list $loads]
+  }
+  set groups [expr {max(2, ($count + 7) / 8)}]
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set loads [lsort -integer -index $axis $loads]
+  set cut [expr {$count * ($groups / 2) / $groups}]
+  return [concat [group_loads [lrange $loads 0 $cut-1]] [group_loads [lrange $loads $cut end]]]
+}
+
+proc split_clock_net {net groups} {
+  global block tree_root_buffer
   set master [[ord::get_db] findMaster $tree_root_buffer]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $loads [expr {$group * [llength $loads] / $groups}] \
-      [expr {($group + 1) * [llength $loads] / $groups - 1}]]
+  set index 0
+  foreach members $groups {
     set sum_x 0
     set sum_y 0
     foreach member $members {
       incr sum_x [lindex $member 0]
       incr sum_y [lindex $member 1]
     }
-    set name [string map {/ _ \\ {} [ _ ] _} [$net getName]]_split_$group
+    set name [string map {/ _ \\ {} [ _ ] _} [$net getName]]_split_$index
     set buffer [odb::dbInst_create $block $master ${name}_buffer]
     $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
     $buffer setPlacementStatus PLACED
@@ -108,24 +135,45 @@ proc split_clock_net {net} {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $branch
+    incr index
   }
+  return $index
 }
 
+# The span counts the driver, because a leaf's slew grows with its wire,
+# and a buffer between far sinks drives the wire out to both. A net whose
+# loads are all tree buffers is no leaf and keeps its span, and a port's net
+# keeps it too, because a buffer there would delay every flop of the level.
+set split_nets 0
+set split_buffers 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
-  set loads 0
+  set loads [clock_loads $net]
+  set driver {}
+  set leaf 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set driver [list $x $y]
+    } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ni $tree_buffers} {
+      set leaf 1
     }
   }
-  if {$loads > 8} {
-    puts "[$net getName]: $loads sinks, split"
-    split_clock_net $net
+  if {$driver eq {}} {
+    set reach 0.0
+  } else {
+    set reach [expr {[span [concat $loads [list $driver]]] / double($dbu)}]
+  }
+  if {[llength $loads] > 8 || ($leaf && $reach > $tree_leaf_span)} {
+    set groups [group_loads $loads]
+    puts [format "%s: %d sinks over %.0f um, split in %d" [$net getName] [llength $loads] $reach [llength $groups]]
+    incr split_buffers [split_clock_net $net $groups]
+    incr split_nets
   }
 }
+puts "clock nets split: $split_nets, $split_buffers buffers"
 global_connect
 detailed_placement
 
