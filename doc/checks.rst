@@ -160,7 +160,7 @@ Every bad input failed with its message. The four of ``make gatesim-faults`` ran
 Layout checks
 -------------
 
-Three checks of our own read the final databases of both levels beside the sign-off command: flat timing across the hierarchy, the static IR drop with its maps, and the floorplan targets. ``make layout-checks`` runs all of them on ``build/LEVEL/6_final.odb``, ``.v`` and ``.spef`` (nominal extraction), and ``make signoff`` runs it after both levels are built. A check that misses, or that can't run, exits non-zero and keeps a row in ``signoff/pending`` under its key, with its figure. The row is cleared when the check passes. Reports are written under ``build/checks/layout/``.
+Four checks of our own read the final databases of both levels beside the sign-off command: flat timing across the hierarchy, the static IR drop with its maps, the floorplan targets, and the antenna ratios under a stricter deck. ``make layout-checks`` runs all of them on ``build/LEVEL/6_final.odb``, ``.v`` and ``.spef`` (nominal extraction), and ``make signoff`` runs it after both levels are built. A check that misses, or that can't run, exits non-zero and keeps a row in ``signoff/pending`` under its key, with its figure. The row is cleared when the check passes. Reports are written under ``build/checks/layout/``.
 
 .. list-table::
    :header-rows: 1
@@ -186,6 +186,10 @@ Three checks of our own read the final databases of both levels beside the sign-
      - ``final-floorplan-LEVEL``
      - ``floorplan_final_LEVEL``
      - bank utilization outside 48 to 56%, top height not 1.75 to 2.25 times its width, a channel between banks over 30 um, and the other targets of the floorplan check
+   * - Strict antennas
+     - ``antenna-strict-LEVEL``
+     - ``antenna_strict_LEVEL``
+     - an antenna ratio over 1.1 times its rule's limit under the strict deck, any other antenna item, a deck that stops, or a report it can't read
 
 ``make test-layout-checks`` feeds each check a bad input and expects it to fail with its message. Its misses go to a pending file of its own under ``build/checks/layout/faults/``.
 
@@ -205,6 +209,12 @@ Three checks of our own read the final databases of both levels beside the sign-
    * - ``wide_channel``
      - ``u_bank0`` moved 12 um north on the top's placed database (``tests/cases/wide_channel.tcl``)
      - ``channel below``
+   * - ``antenna_long_wire``
+     - one gate on a 200 um Metal1 wire without a diode, a GDS drawn by ``tests/cases/antenna_long_wire.py``
+     - ``over the allowed``
+   * - ``pin_without_antenna``
+     - the bank's final database with every cell cut off ``rd_valid`` (``tests/cases/pin_without_antenna.tcl``), given to the abstract's LEF stage
+     - ``pin rd_valid reaches no gate``
 
 Flat timing
 ~~~~~~~~~~~
@@ -247,6 +257,32 @@ Floorplan
 ~~~~~~~~~
 
 The final databases go through ``scripts/check_floorplan``, the same script that holds the placed bank to its targets in CI. Filler cells are left out of the utilization, while tree and repair buffers and antenna diodes count, and the scan lockup latches are skipped in the scan-flop count.
+
+Strict antennas
+~~~~~~~~~~~~~~~
+
+The kit's KLayout antenna deck lets any diffusion on a net protect every gate on it, even a driver that only a higher metal joins. At a partition's edge that is the usual case: the top's wire reaches a bank pin on Metal3 or Metal4, while the gate beside it was charged by Metal2 long before. ``scripts/layout/antenna_strict.py`` therefore runs a stricter run-time copy of the deck, made by ``sed`` from the kit's ``antenna.drc`` under ``build/checks/layout/antenna_strict/LEVEL/``. In the copy a diffusion counts on a layer only if the net joins it to the gate at or below that layer, and the diode flag of the kit's deck is always 0, so every gate is held to the ratios without a diode (200 for metal, 20 for vias). The deck runs in KLayout in batch on ``build/LEVEL/6_final.gds``, and every item of its report is listed with its ratio in ``violations.txt``, each gate once. A ratio up to 1.1 times the limit (220 for metal) may stand. Every other item fails the check, as does a copy in which the recipe changed nothing.
+
+The bank's abstract carries the antenna areas of its pins for the top's own router and ``check_antennas``: the gate area that each input reaches inside the bank, the diffusion of each output's driver and of the bank's diodes, each on the highest layer of the pin's net, and the partial metal and cut areas and the bank's cumulative ratios per layer. The OpenROAD installed here reads only the gate and diffusion areas. The LEF stage fails if a signal pin of the routed bank gets neither.
+
+Runs so far:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Check
+     - Inputs
+     - Result
+   * - Strict antennas, bank
+     - GDS of run 014
+     - 8 items on 2 gates, both at 206.5 on Metal4 (near 382.6, 304 um). Pass, in 6 minutes
+   * - Strict antennas, top
+     - GDS of run 015 with the bank of run 014
+     - 49 items on 11 gates. The worst pair is at 232.7 on Metal4 in the top cell (near 356.2, 4417.0 um), over 220, the next at 210.3. Fail, in 18 minutes
+   * - ``check_antennas`` with the new abstract
+     - routed top of run 015, the bank master given the new pin areas in a scratch session
+     - all 1,260 nets on bank pins judged, 716 bank inputs among the gates, 0 violations. The worst cumulative ratio at a bank pin is 942 (``u_bank1/rd_addr[8]``, Metal4), allowed only by the diode that global routing puts beside the pin. Without a diffusion the worst is 48.9 (``u_bank1/clk``)
 
 Clock-pin slew
 ~~~~~~~~~~~~~~

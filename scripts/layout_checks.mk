@@ -11,17 +11,20 @@ FINAL_ODB_greta_bank ?= build/greta_bank/6_final.odb
 FINAL_ODB_greta_pb ?= build/greta_pb/6_final.odb
 FINAL_SPEF_greta_bank ?= $(BANK_SPEF)
 FINAL_SPEF_greta_pb ?= $(TOP_SPEF)
+FINAL_GDS_greta_bank ?= build/greta_bank/6_final.gds
+FINAL_GDS_greta_pb ?= build/greta_pb/6_final.gds
+LAYOUT_PENDING ?= signoff/pending
 ACTIVITY ?= $(firstword $(wildcard build/checks/gatesim/greta_pb_full.saif build/checks/gatesim/greta_pb_full.vcd) \
   build/checks/gatesim/greta_pb_full.saif)
 
 OWN_CHECKS += layout-checks test-layout-checks
 
-.PHONY: layout-checks flat-timing ir-map final-floorplan test-layout-checks
+.PHONY: layout-checks flat-timing ir-map final-floorplan antenna-strict test-layout-checks
 
 # Every check runs even when one before it fails
 layout-checks:
 	@status=0; \
-	for target in flat-timing ir-map final-floorplan; do \
+	for target in flat-timing ir-map final-floorplan antenna-strict; do \
 	  $(MAKE) --no-print-directory -f $(LAYOUT_MK) $$target || status=1; \
 	done; \
 	exit $$status
@@ -29,7 +32,8 @@ layout-checks:
 flat-timing:
 	@mkdir -p $(LAYOUT_OUT)
 	python3 scripts/layout/flat_timing.py --top-netlist $(TOP_NETLIST) --top-spef $(TOP_SPEF) \
-	  --bank-netlist $(BANK_NETLIST) --bank-spef $(BANK_SPEF) --out $(LAYOUT_OUT)/flat_timing
+	  --bank-netlist $(BANK_NETLIST) --bank-spef $(BANK_SPEF) --out $(LAYOUT_OUT)/flat_timing \
+	  --pending $(LAYOUT_PENDING)
 
 # The top's run takes the bank's power per copy from the bank's run
 ir-map:
@@ -53,6 +57,33 @@ final-floorplan-%:
 	@mkdir -p $(LAYOUT_OUT)
 	@LEVEL=$* python3 scripts/layout/run_check.py --key floorplan_final_$* --log $(LAYOUT_OUT)/floorplan_$*.log \
 	  -- openroad -no_init -exit -db $(FINAL_ODB_$*) scripts/check_floorplan
+
+# Antenna ratios under a stricter run-time copy of the kit's deck. The kit's
+# deck lets any diffusion on a net protect every gate on it, even a driver
+# that only a higher metal joins, which passes most breaks at a partition's
+# edge. The copy counts a diffusion only from the layer that joins it. A
+# ratio up to 1.1 times the limit may stand, 220 against the limit of 200.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+define strict_antenna_deck
+	@mkdir -p $(dir $(1))
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(1)
+endef
+
+# The top takes over half an hour, so the levels run one after the other
+antenna-strict:
+	@status=0; \
+	$(MAKE) --no-print-directory -f $(LAYOUT_MK) antenna-strict-greta_bank || status=1; \
+	$(MAKE) --no-print-directory -f $(LAYOUT_MK) antenna-strict-greta_pb || status=1; \
+	exit $$status
+
+antenna-strict-%:
+	$(call strict_antenna_deck,$(LAYOUT_OUT)/antenna_strict/$*/strict.drc)
+	python3 scripts/layout/antenna_strict.py --deck $(LAYOUT_OUT)/antenna_strict/$*/strict.drc \
+	  --gds $(FINAL_GDS_$*) --topcell $* --key antenna_strict_$* --out $(LAYOUT_OUT)/antenna_strict/$* \
+	  --pending $(LAYOUT_PENDING)
 
 # Each check must fail on its bad input, with its message. Misses go to a
 # pending file of their own, never to signoff/pending.
@@ -85,3 +116,15 @@ test-layout-checks:
 	$(call layout_expect_failure,wide_channel,LEVEL=greta_pb DAMAGE=tests/cases/wide_channel.tcl \
 	  python3 scripts/layout/run_check.py --key floorplan_final_greta_pb --log $(LAYOUT_FAULTS)/wide_channel_check.log \
 	  --pending $(LAYOUT_FAULTS)/pending -- openroad -no_init -exit -db $(FLOORPLAN_FAULT_ODB) scripts/check_floorplan,channel below)
+	@mkdir -p $(LAYOUT_FAULTS)/antenna_long_wire
+	$(KLAYOUT_PYTHON) tests/cases/antenna_long_wire.py $(LAYOUT_FAULTS)/antenna_long_wire/wire.gds
+	$(call strict_antenna_deck,$(LAYOUT_FAULTS)/antenna_long_wire/strict.drc)
+	$(call layout_expect_failure,antenna_long_wire,python3 scripts/layout/antenna_strict.py \
+	  --deck $(LAYOUT_FAULTS)/antenna_long_wire/strict.drc --gds $(LAYOUT_FAULTS)/antenna_long_wire/wire.gds \
+	  --topcell antenna_long_wire --key antenna_strict_fault --out $(LAYOUT_FAULTS)/antenna_long_wire \
+	  --pending $(LAYOUT_FAULTS)/pending,over the allowed)
+	@mkdir -p $(LAYOUT_FAULTS)/pin_without_antenna
+	FAULT_DIR=$(LAYOUT_FAULTS)/pin_without_antenna openroad -no_init -exit -db $(FINAL_ODB_greta_bank) \
+	  tests/cases/pin_without_antenna.tcl > $(LAYOUT_FAULTS)/pin_without_antenna/damage.log 2>&1
+	$(call layout_expect_failure,pin_without_antenna,env LEVEL=greta_bank OUT_DIR=$(LAYOUT_FAULTS)/pin_without_antenna \
+	  SOURCE=6_final VIEWS=$(LAYOUT_FAULTS)/pin_without_antenna CORNER=lef openroad -no_init -exit flow/lib/abstract.tcl,pin rd_valid reaches no gate)
