@@ -219,11 +219,43 @@ Four checks of our own read the final databases of both levels beside the sign-o
 Flat timing
 ~~~~~~~~~~~
 
-The bank's abstract hides the paths between top and bank registers, most of all the hold of the top's command and reset registers against the banks' own clock tree. ``scripts/layout/flat_timing.py`` therefore times the top with the bank's final netlist linked under it, one module and four instances. Each mode (``func``, ``shift``, ``bist``) at each of the slow and fast corners gets its own sta session, with the cell and SRAM Liberty of that corner, the top's SDC of the mode and propagated clocks. The SDC sources the sign-off command's mean-arrival procedures, so the port budgets count from the same reference pins as in sign-off. Each session reports the worst setup and hold slack, and the worst of the paths through a bank pin.
+The bank's abstract hides the paths between top and bank registers, most of all the hold of the top's command and reset registers against the banks' own clock tree. ``scripts/layout/flat_timing.py`` therefore times the top with the bank's final netlist linked under it, one module and four instances. Each mode (``func``, ``shift``, ``bist``) at each of the slow and fast corners gets its own sta session, with the cell and SRAM Liberty of that corner, the top's SDC of the mode and propagated clocks. The top's SDC counts its port budgets from the register nearest the mean clock arrival. In the top's sign-off the banks are macros, so that mean covers the top's own registers alone, but in the flat session the banks' 12,356 flops would join it. The session therefore reads run-time copies of the SDCs in which ``flat_timing.tcl`` takes the mean over the top's own registers (3,069 on ``clk``, 96 on ``axi_clk``), midway between the early and late arrival of the rising edge, and writes the chosen register into ``reference.txt``. Each corner reads its own extraction, ``6_final_slow.spef`` and ``6_final_fast.spef`` of both levels. Until the flow writes them, both corners read the nominal SPEF and the check says so, and once one of the four exists, a missing one fails the check. Each session reports the worst setup and hold slack, and the worst of the paths through a bank pin.
 
 The bank's SPEF can't simply be read once per instance with ``read_spef -path``. The OpenSTA 3.1.0 installed here then keeps only one half of every net that crosses a bank pin. On run 011's placed top with run 010's bank, the buffer that drives ``u_bank0/bist_done`` saw 3.8 fF instead of the 154 fF of its 3.7 mm wire to the band, and the top's driver of ``bank_rst_n[0]`` saw 10.7 fF instead of 13.6 fF. ``scripts/layout/merge_spef.py`` writes one SPEF in which each such net carries both halves, joined at the bank pin, and every other bank net appears once under each instance. With it, both drivers see their whole nets. The SPEF is read again after the SDC, because a ``set_load`` on a port is timed wrongly until it is.
 
 Each session writes ``setup.txt``, ``hold.txt``, ``boundary_setup.txt``, ``boundary_hold.txt`` and the unannotated drivers into ``build/checks/layout/flat_timing/MODE_CORNER/``, and ``summary.txt`` holds the table of all six.
+
+On the final netlists and nominal SPEF of runs 015 and 014, the same reference moved the worst hold from -0.359 ns at the top's input ports to -0.017 ns, which is now at the egress outputs (``u_bank0/out_data[121]`` to ``out_data[121]``, through a bank pin). The shift and BIST modes give the same worst hold, and the table shows the functional mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Corner
+     - Setup (ns)
+     - Hold (ns)
+     - Setup through bank pins (ns)
+     - Hold through bank pins (ns)
+   * - slow, before
+     - 0.090
+     - -0.359
+     - 0.090
+     - 0.076
+   * - slow
+     - 0.090
+     - -0.017
+     - 0.090
+     - -0.017
+   * - fast, before
+     - 3.296
+     - -0.026
+     - 3.359
+     - 0.113
+   * - fast
+     - 3.194
+     - 0.028
+     - 3.257
+     - 0.078
 
 IR drop
 ~~~~~~~

@@ -98,20 +98,45 @@ def main():
             print(f"FAIL {failure}")
         finish()
 
-    # One SPEF, with the bank's stitched into the top's at every bank pin
-    spef = out / "flat.spef"
-    merge = subprocess.run([sys.executable, "scripts/layout/merge_spef.py", "--top", args.top_spef,
-                            "--block", args.bank_spef, "--instances", *BANKS, "--out", str(spef)],
-                           capture_output=True, text=True)
-    if merge.returncode:
-        failures.append(f"SPEF not merged: {(merge.stderr or merge.stdout).strip()}")
-        print(f"FAIL {failures[-1]}")
-        finish()
-    print(merge.stdout.strip())
+    # One SPEF per corner, with the bank's stitched into the top's at every
+    # bank pin. Each level's slow and fast extraction sits beside its nominal
+    # one. Until the flow writes them, every corner reads the nominal SPEF;
+    # once either level has one, all four must be there.
+    def corner_path(path, corner):
+        return re.sub(r"\.spef$", "", path) + f"_{corner}.spef"
+
+    corner_files = {corner: (corner_path(args.top_spef, corner), corner_path(args.bank_spef, corner))
+                    for corner in args.corners}
+    present = [path for pair in corner_files.values() for path in pair if os.path.isfile(path)]
+    if present:
+        for path in sorted({path for pair in corner_files.values() for path in pair} - set(present)):
+            failures.append(f"{path} is missing, while {present[0]} exists")
+        if failures:
+            for failure in failures:
+                print(f"FAIL {failure}")
+            finish()
+    else:
+        print("no slow or fast extraction of either level, so both corners read the nominal SPEF")
+        corner_files = {corner: (args.top_spef, args.bank_spef) for corner in args.corners}
+
+    spefs = {}
+    for corner, (top_spef, bank_spef) in corner_files.items():
+        spef = out / ("flat.spef" if top_spef == args.top_spef else f"flat_{corner}.spef")
+        spefs[corner] = spef
+        if top_spef == args.top_spef and corner != args.corners[0]:
+            continue
+        merge = subprocess.run([sys.executable, "scripts/layout/merge_spef.py", "--top", top_spef,
+                                "--block", bank_spef, "--instances", *BANKS, "--out", str(spef)],
+                               capture_output=True, text=True)
+        if merge.returncode:
+            failures.append(f"SPEF not merged: {(merge.stderr or merge.stdout).strip()}")
+            print(f"FAIL {failures[-1]}")
+            finish()
+        print(merge.stdout.strip())
 
     runs = [(mode, corner) for corner in args.corners for mode in args.modes]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = dict(zip(runs, pool.map(lambda run: session(args, *run, spef), runs)))
+        results = dict(zip(runs, pool.map(lambda run: session(args, *run, spefs[run[1]]), runs)))
 
     rows = []
     for (mode, corner), (figures, error) in results.items():

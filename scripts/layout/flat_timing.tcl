@@ -26,10 +26,56 @@ read_verilog $::env(TOP_NETLIST)
 link_design greta_pb
 read_spef $spef
 
+# The top's port budgets count from the mean clock arrival at its registers.
+# In the top's sign-off the banks are macros, so only the top's own registers
+# make that mean, while here the banks' flops would join it and move the
+# budgets. The SDCs are therefore read from run-time copies in which the mean
+# comes from the top's own registers alone.
+proc top_mean_arrival {clock} {
+  global banks macros out
+  set_propagated_clock [all_clocks]
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[lindex [split [get_full_name $cell] /] 0] in $banks || [get_property $cell ref_name] in $macros} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} {
+      continue
+    }
+    lappend arrivals [list [get_full_name $pin] [expr {($early + $late) / 2.0}] $pin]
+  }
+  if {![llength $arrivals]} {
+    error "no register of the top's own is clocked by $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap arrival $arrivals {lindex $arrival 1}]] / [llength $arrivals]}]
+  set nearest [lindex [lsort -real -index 0 [lmap arrival [lsort -index 0 $arrivals] {
+    list [expr {abs([lindex $arrival 1] - $mean)}] {*}$arrival
+  }]] 0]
+  set record [open $out/reference.txt a]
+  puts $record "$clock [lindex $nearest 1] [format %.3f [lindex $nearest 2]] mean [format %.3f $mean] of [llength $arrivals] registers"
+  close $record
+  return [list -clock $clock -reference_pin [lindex $nearest 3]]
+}
+
+set copies $out/sdc
+file mkdir $copies
+file delete $out/reference.txt
+foreach file [glob constraints/greta_pb*.sdc] {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set handle [open $copies/[file tail $file] w]
+  puts -nonewline $handle [string map {{[at_mean_arrival } {[top_mean_arrival }} $text]
+  close $handle
+}
+
 # The SDC's set_load on the ports is timed wrongly until the SPEF is read
 # again, so it is read on both sides of the SDC
 set ::clock_tree_built 1
-read_sdc $sdc($mode)
+read_sdc $copies/[file tail $sdc($mode)]
 set_propagated_clock [all_clocks]
 read_spef $spef
 
