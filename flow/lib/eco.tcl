@@ -5,6 +5,7 @@ set out $::env(OUT_DIR)
 source flow/lib/kit.tcl
 source flow/lib/load.tcl
 source flow/lib/corners.tcl
+source flow/lib/extract.tcl
 source flow/$level/setup.tcl
 source flow/$level/eco.tcl
 set_thread_count 4
@@ -12,13 +13,9 @@ set_thread_count 4
 read_db $out/5_route.odb
 read_corner_views
 set ::clock_tree_built 1
-read_sdc $sdc(func)
-set_propagated_clock [all_clocks]
+read_sdc_on_extraction 5_route
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/5_route.spef
-}
 report_corners 6_1_before
 
 # Cells and their pins before the repair
@@ -53,9 +50,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Repair, with new cells placed among the routed ones. Setup and the
-# electrical limits are repaired first where the extracted setup misses.
+# electrical limits are repaired first where the slow corner's setup misses,
+# at maximum RC. Hold is repaired at both corners, and the fast one at
+# minimum RC binds.
 global_route -start_incremental
-if {[sta::worst_slack -max] < 0} {
+if {[sta::worst_slack -corner slow -max] < 0} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 }
@@ -109,11 +108,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 check_antennas -report_file $out/6_1_antennas.txt
 write_db $out/6_1_eco.odb
 
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/6_1_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/6_1_eco.spef
-}
+extract_corners 6_1_eco
+read_corner_parasitics 6_1_eco
 report_corners 6_1_eco
 report_design_area

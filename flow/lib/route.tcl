@@ -5,14 +5,13 @@ set out $::env(OUT_DIR)
 source flow/lib/kit.tcl
 source flow/lib/load.tcl
 source flow/lib/corners.tcl
+source flow/lib/extract.tcl
 source flow/$level/setup.tcl
 set_thread_count 4
 
 read_db $out/5_1_grt.odb
 read_corner_views
 set ::clock_tree_built 1
-read_sdc $sdc(func)
-set_propagated_clock [all_clocks]
 
 # Fillers without decap, which routes clean in this kit
 set fillers {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
@@ -35,13 +34,8 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 check_antennas -report_file $out/5_route_antennas.txt
 write_db $out/5_route.odb
 
-# Extracted timing at both corners. Extraction annotates one corner, so its
-# SPEF is read into each.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/5_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/5_route.spef
-}
+# Extracted timing, slow corner at maximum RC and fast at minimum
+extract_corners 5_route
+read_sdc_on_extraction 5_route
 report_corners 5_route
 report_design_area
