@@ -109,9 +109,9 @@ define late_stages
 $(eval $(call late_stage,$(1),4_1_scan,3_place,scan,))
 $(eval $(call late_stage,$(1),4_cts,4_1_scan,cts,flow/lib/corners.tcl flow/$(1)/clock.tcl))
 $(eval $(call late_stage,$(1),5_1_grt,4_cts,grt,flow/lib/corners.tcl))
-$(eval $(call late_stage,$(1),5_route,5_1_grt,route,flow/lib/corners.tcl))
-$(eval $(call late_stage,$(1),6_1_eco,5_route,eco,flow/lib/corners.tcl))
-$(eval $(call late_stage,$(1),6_final,6_1_eco,final,flow/lib/corners.tcl))
+$(eval $(call late_stage,$(1),5_route,5_1_grt,route,flow/lib/corners.tcl flow/lib/extract.tcl))
+$(eval $(call late_stage,$(1),6_1_eco,5_route,eco,flow/lib/corners.tcl flow/lib/extract.tcl))
+$(eval $(call late_stage,$(1),6_final,6_1_eco,final,flow/lib/corners.tcl flow/lib/extract.tcl))
 
 build/$(1)/6_final.gds: build/$(1)/6_final.odb flow/lib/gds.sh $(FINAL_GDS_$(1))
 	@echo "$(1): 6_gds"
