@@ -48,8 +48,9 @@ module greta_audit #(
   input  logic        chase_cut,
   input  logic [5:0]  chase_cut_queue,
 
-  // Queue records
-  output logic [5:0]  view_queue,
+  // Queue records. The view is the one-hot of chain, loaded on the same
+  // edges, so the queue state selects a record without decoding chain.
+  output logic [39:0] view,
   input  logic [9:0]  queue_head,
   input  logic        queue_head_eop,
   input  logic [10:0] queue_count,
@@ -182,7 +183,6 @@ module greta_audit #(
   assign next_word = {2'b01, next_cell[9:4]};
   assign is_queue = chain < 6'd40;
   assign list = chain[0];
-  assign view_queue = chain;
 
   always_comb begin
     if (is_queue) begin
@@ -283,6 +283,7 @@ module greta_audit #(
       state <= CLEAR;
       clear_word <= 8'd64;
       chain <= '0;
+      view <= queue_view('0);
       walk_cell <= '0;
       walk_eop <= 1'b0;
       position <= '0;
@@ -319,6 +320,7 @@ module greta_audit #(
       state <= CLEAR;
       clear_word <= 8'd64;
       chain <= '0;
+      view <= queue_view('0);
       restart <= 1'b0;
       reclaim_bits <= '0;
       reclaim_valid <= 1'b0;
@@ -360,6 +362,7 @@ module greta_audit #(
           end
           if (clear_word == 8'd159 && !yield_to(clear_word)) begin
             chain <= '0;
+            view <= queue_view('0);
             state <= ENTER;
           end
         end
@@ -407,6 +410,7 @@ module greta_audit #(
           if (chain_count == '0 || (!starting && limit == '0)) begin
             state <= advance(chain);
             chain <= chain_after(chain);
+            view <= queue_view(chain_after(chain));
           end else if (run && !chain_pending && !removed) begin
             next_cell <= chain_head;
             next_eop <= chain_head_eop;
@@ -423,6 +427,7 @@ module greta_audit #(
           end else if (at_end) begin
             state <= advance(chain);
             chain <= chain_after(chain);
+            view <= queue_view(chain_after(chain));
           end else if (run && np_grant) begin
             state <= LINK_WAIT;
           end
@@ -440,6 +445,7 @@ module greta_audit #(
             cut(position + 11'd1 - 11'(removed));
             state <= advance(chain);
             chain <= chain_after(chain);
+            view <= queue_view(chain_after(chain));
           end else begin
             next_cell <= np_link[9:0];
             next_eop <= np_link[10];
@@ -473,6 +479,7 @@ module greta_audit #(
             cut(at_head ? 11'd0 : position + 11'd1 - 11'(removed));
             state <= advance(chain);
             chain <= chain_after(chain);
+            view <= queue_view(chain_after(chain));
           end else if (!yield_to(next_word)) begin
             restart <= 1'b0;
             walk_cell <= next_cell;
@@ -568,6 +575,11 @@ module greta_audit #(
 
   function automatic logic [5:0] chain_after(input logic [5:0] from);
     return (from == LAST_CHAIN) ? 6'd0 : from + 6'd1;
+  endfunction
+
+  // One-hot of a queue chain, zero for the free lists
+  function automatic logic [39:0] queue_view(input logic [5:0] from);
+    return 40'd1 << from;
   endfunction
 
   // Cells held outside the lists, and cells never handed out
@@ -703,6 +715,7 @@ module greta_audit #(
     if (!rst_n) begin
     end else begin
       assert (mark_count_next <= 6'(MARKS));
+      assert (view == queue_view(chain));
     end
   end
 

@@ -212,7 +212,7 @@ module greta_pb (
   logic [9:0]  audit_cut_tail;
   logic        audit_cut_flag;
   logic        audit_rewrite;
-  logic [5:0]  audit_queue;
+  logic [39:0] audit_view;
   logic [9:0]  audit_head;
   logic        audit_head_eop;
   logic [10:0] audit_count;
@@ -574,7 +574,7 @@ module greta_pb (
     .audit_cut_tail  (audit_cut_tail),
     .audit_cut_flag  (audit_cut_flag),
     .audit_rewrite   (audit_rewrite),
-    .audit_queue     (audit_queue),
+    .audit_view      (audit_view),
     .audit_head      (audit_head),
     .audit_head_eop  (audit_head_eop),
     .audit_count     (audit_count),
@@ -727,7 +727,7 @@ module greta_pb (
     .pop_list         (pop_event_list),
     .chase_cut        (chase_valid & chase_error),
     .chase_cut_queue  (chase_queue),
-    .view_queue       (audit_queue),
+    .view             (audit_view),
     .queue_head       (audit_head),
     .queue_head_eop   (audit_head_eop),
     .queue_count      (audit_count),

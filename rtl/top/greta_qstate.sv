@@ -50,7 +50,7 @@ module greta_qstate (
   input  logic [9:0]  audit_cut_tail,
   input  logic        audit_cut_flag,
   input  logic        audit_rewrite,
-  input  logic [5:0]  audit_queue,
+  input  logic [39:0] audit_view,
   output logic [9:0]  audit_head,
   output logic        audit_head_eop,
   output logic [10:0] audit_count,
@@ -109,6 +109,7 @@ module greta_qstate (
   logic        write_any;
   logic [31:0] record;
   logic [31:0] flip;
+  logic [9:0]  audit_tail;
 
   always_comb begin
     for (int q = 0; q < 40; q++) begin
@@ -350,18 +351,31 @@ module greta_qstate (
     end else if (reinit) begin
       dirty <= {40{1'b1}};
     end else begin
-      dirty <= changed | (dirty & ~written) | ({40{audit_rewrite}} & (40'd1 << audit_queue));
+      dirty <= changed | (dirty & ~written) | ({40{audit_rewrite}} & audit_view);
     end
   end
 
-  // Auditor and register views
-  assign audit_head = head[audit_queue];
-  assign audit_head_eop = head_eop[audit_queue];
-  assign audit_count = count[audit_queue];
-  assign audit_pending = pending[audit_queue];
-  assign audit_dirty = dirty[audit_queue];
-  assign audit_record = {audit_count, tail[audit_queue], audit_head};
+  // Auditor view, an AND-OR with the one-hot select. It is on the walk's
+  // critical path, so no decode and no priority mux.
+  always_comb begin
+    audit_head = '0;
+    audit_head_eop = 1'b0;
+    audit_tail = '0;
+    audit_count = '0;
+    audit_pending = 1'b0;
+    for (int q = 0; q < 40; q++) begin
+      audit_head = audit_head | ({10{audit_view[q]}} & head[q]);
+      audit_head_eop = audit_head_eop | (audit_view[q] & head_eop[q]);
+      audit_tail = audit_tail | ({10{audit_view[q]}} & tail[q]);
+      audit_count = audit_count | ({11{audit_view[q]}} & count[q]);
+      audit_pending = audit_pending | (audit_view[q] & pending[q]);
+    end
+  end
 
+  assign audit_dirty = |(dirty & audit_view);
+  assign audit_record = {audit_count, audit_tail, audit_head};
+
+  // Register view
   assign qcount = (qsel < 6'd40) ? count[qsel] : '0;
   assign busy = write_any;
 
