@@ -1821,6 +1821,55 @@ module greta_pb_tb;
     drain();
   endtask
 
+  task automatic run_bist();
+    logic [31:0] data;
+    longint start = edge_count;
+    axi_write(REG_BIST_CTRL, 32'h1);
+    do begin
+      cycles(400);
+      axi_read(REG_STATUS, data, 1'b0);
+      if (edge_count - start > 60000) begin
+        fail("memory test did not finish");
+        $finish;
+      end
+    end while (!data[17] || data[16] || bist_state != 0);
+    check_register(REG_STATUS);
+    check_register(REG_BIST_RESULT);
+    check_register(REG_IRQ_STATUS);
+    axi_write(REG_IRQ_STATUS, 32'h0000_0080);
+  endtask
+
+  // The frame is cut by the chase or by the walk, its next cells are offered
+  // at every edge and dropped, and the memory test is started among them.
+  // The cells still offered wait through the test and are taken after it as
+  // a new frame, because the test clears the drop as a reset does.
+  task automatic bist_cut_frame(int q, bit by_walk);
+    longint base;
+    audit_enable(by_walk);
+    send(q, 1'b0);
+    wait_quiet();
+    axi_write(REG_INJ_NP, 32'h8000_0001);
+    send(q, 1'b0);
+    wait_quiet();
+    if (by_walk) begin
+      poll_counter(CNT_AUDIT_CUT, model.counter[CNT_AUDIT_CUT] + 1, 3, "audit cut");
+      model.audit_cut(q);
+    end else begin
+      request(q);
+      wait_quiet();
+    end
+    base = edge_count + 2;
+    for (int i = 0; i < 40; i++) send(q, 1'b0, base + i);
+    cycles(20);
+    run_bist();
+    send(q, 1'b1);
+    send_frame(q, 2);
+    wait_quiet();
+    check_queue_count(q);
+    drain();
+    check_registers();
+  endtask
+
   task automatic test_bist();
     logic [31:0] data;
     longint start;
@@ -1863,6 +1912,12 @@ module greta_pb_tb;
     stop_traffic();
     drain();
     check_registers();
+
+    phase("bist_cut_frame: the test started while the rest of a frame cut by the chase is dropped");
+    bist_cut_frame(11, 1'b0);
+
+    phase("bist_cut_frame: the same after a cut by the walk");
+    bist_cut_frame(29, 1'b1);
   endtask
 
   task automatic test_axi();
@@ -2120,6 +2175,29 @@ module greta_pb_tb;
       check_registers();
     end
 
+    // Three cells leaked in different mark words are missed by the sweeps
+    // while ingress and dequeues at most edges keep next-pointer port A busy
+    // with links and appends, so the sweep runs both beside port A writes
+    // and with the port idle
+    phase("audit_sweep_port_a: sweeps that miss leaked cells while port A writes links and appends");
+    core_reset(16);
+    cycles(8);
+    audit_enable(1'b0);
+    for (int i = 0; i < 3; i++) begin
+      leak_and_drop(36 + i);
+      send(36 + i, 1'b1);
+      for (int j = 0; j < 16; j++) send(20, j == 15);
+      wait_quiet();
+    end
+    audit_enable(1'b1);
+    background_traffic(85);
+    poll_counter(CNT_AUDIT_RECLAIM, model.counter[CNT_AUDIT_RECLAIM] + model.leaked, 4, "leaked cells");
+    model.audit_reclaimed();
+    wait_passes(1);
+    stop_traffic();
+    drain();
+    check_registers();
+
     // Right after reset the cells come out in order, so all of this traffic
     // stays in cells 0 to 15, whose marks share one queue-table word
     phase("audit_head_rate: every cell of the traffic in one mark word");
@@ -2207,7 +2285,8 @@ module greta_pb_tb;
     case (test_name)
       "latency": watchdog_edges = 10000;
       "saturate", "limits", "reset", "axi", "collide": watchdog_edges = 30000;
-      "workload", "idle", "bist": watchdog_edges = 50000;
+      "workload", "idle": watchdog_edges = 50000;
+      "bist": watchdog_edges = 90000;
       "random": watchdog_edges = 100000;
       "audit": watchdog_edges = 400000;
       default: ;
