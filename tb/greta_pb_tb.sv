@@ -406,9 +406,15 @@ module greta_pb_tb;
   bit ar_done = 1'b0;
   bit r_done = 1'b0;
   bit write_applied = 1'b0;
-  bit core_reset_hit = 1'b0;
+  bit b_seen = 1'b0;
+  bit r_seen = 1'b0;
+  bit write_reset_row = 1'b0;
+  bit read_reset_row = 1'b0;
+  bit write_low_at_handshake = 1'b0;
+  bit read_low_at_handshake = 1'b0;
   longint b_edge = 0;
   longint write_edge = 0;
+  longint read_edge = 0;
   longint r_edge = 0;
   logic [31:0] write_old = '0;
   logic [31:0] read_expect = '0;
@@ -418,7 +424,6 @@ module greta_pb_tb;
   logic [31:0] last_rdata = '0;
   bit last_aborted = 1'b0;
   logic [31:0] alternative[logic [11:0]];
-  bit unknown[logic [11:0]];
 
   function automatic logic [31:0] register_value(logic [11:0] addr);
     logic [31:0] value;
@@ -438,7 +443,10 @@ module greta_pb_tb;
       ar_done = 1'b0;
       r_done = 1'b0;
       write_applied = 1'b0;
-      core_reset_hit = !rst_n;
+      b_seen = 1'b0;
+      r_seen = 1'b0;
+      write_reset_row = 1'b0;
+      read_reset_row = 1'b0;
       last_aborted = 1'b0;
     end
     s_axi_awvalid = axi_busy && axi_current.write && !aw_done;
@@ -461,19 +469,15 @@ module greta_pb_tb;
     logic [11:0] addr = axi_current.raddr;
     bit match;
     model.read(addr, value, care, resp);
-    if (core_reset_hit) begin
-      if (model.mapped(addr) && rresp != RESP_OKAY)
-        fail($sformatf("read of 0x%03h across a core reset: rresp %0d, expected OKAY", addr, rresp));
+    if (read_reset_row) begin
+      if (rresp != RESP_SLVERR || rdata !== '0)
+        fail($sformatf("read of 0x%03h with rst_n asserted in cycle %0d after its handshake: rresp %0d rdata 0x%08h, expected SLVERR and 0",
+                       addr, reset_cycle(read_edge, read_low_at_handshake), rresp, rdata));
       return;
     end
     if (rresp != resp) fail($sformatf("read of 0x%03h: rresp %0d, expected %0d", addr, rresp, resp));
+    if (resp != RESP_OKAY && rdata !== '0) fail($sformatf("read of 0x%03h: SLVERR with rdata 0x%08h", addr, rdata));
     if (!axi_current.check || resp != RESP_OKAY) return;
-    if (unknown.exists(addr)) begin
-      unknown.delete(addr);
-      alternative.delete(addr);
-      model.force_register(addr, rdata);
-      return;
-    end
     match = ((rdata ^ value) & care) == '0 || ((rdata ^ read_expect) & read_care) == '0;
     if (!match && alternative.exists(addr) && rdata == alternative[addr]) begin
       model.force_register(addr, rdata);
@@ -488,6 +492,26 @@ module greta_pb_tb;
     end
     if (!match)
       fail($sformatf("read of 0x%03h: 0x%08h, expected 0x%08h (bits 0x%08h)", addr, rdata, value, care));
+  endfunction
+
+  // Cycle n after handshake edge H in which rst_n fell: the cycle between
+  // H + n - 1 and H + n, and 0 for rst_n already low at H
+  function automatic int reset_cycle(longint handshake, bit low_at_handshake);
+    if (low_at_handshake) return 0;
+    if (rst_assert_edge > handshake) return int'(rst_assert_edge - handshake);
+    return 1000;
+  endfunction
+
+  // Checks the axi_clk edge that raised bvalid or rvalid, seen at the edge
+  // after it, and tells whether the core reset came before the access was
+  // carried out, so that the response must be SLVERR
+  function automatic bit response_due(longint handshake, bit low_at_handshake, string kind, logic [11:0] addr);
+    int n = reset_cycle(handshake, low_at_handshake);
+    longint due = n <= 1 ? handshake + 2 : n <= 3 ? handshake + 4 : handshake + 6;
+    if (edge_count - 1 != due)
+      fail($sformatf("%s of 0x%03h: response raised at edge H + %0d, expected H + %0d (rst_n asserted in cycle %0d)", kind,
+                     addr, edge_count - 1 - handshake, due - handshake, n));
+    return n <= 5;
   endfunction
 
   // Handshakes that the coming axi_clk edge completes
@@ -510,21 +534,23 @@ module greta_pb_tb;
       if (s_axi_rvalid) fail("rvalid with no read outstanding");
       return;
     end
-    if (!rst_n && (aw_done || w_done || ar_done || s_axi_awvalid && s_axi_awready || s_axi_wvalid && s_axi_wready
-                   || s_axi_arvalid && s_axi_arready))
-      core_reset_hit = 1'b1;
     if (s_axi_bvalid && !(axi_current.write && aw_done && w_done)) fail("bvalid before the write was accepted");
-    else if (s_axi_bvalid && model.now + 1 < write_edge + 6 && !core_reset_hit)
-      fail("write response before the write took effect in the core");
+    else if (s_axi_bvalid && !b_seen) begin
+      b_seen = 1'b1;
+      write_reset_row = response_due(write_edge, write_low_at_handshake, "write", axi_current.addr);
+      if (write_reset_row && s_axi_bresp != RESP_SLVERR)
+        fail($sformatf("write of 0x%03h with rst_n asserted in cycle %0d after its handshake: bresp %0d, expected SLVERR",
+                       axi_current.addr, reset_cycle(write_edge, write_low_at_handshake), s_axi_bresp));
+    end
     if (s_axi_rvalid && !(axi_current.read && ar_done)) fail("rvalid before the read was accepted");
+    else if (s_axi_rvalid && !r_seen) begin
+      r_seen = 1'b1;
+      read_reset_row = response_due(read_edge, read_low_at_handshake, "read", axi_current.raddr);
+    end
     if (s_axi_bvalid && s_axi_bready && axi_current.write && aw_done && w_done) begin
       b_done = 1'b1;
       b_edge = model.now + 1;
-      if (core_reset_hit) begin
-        unknown[axi_current.addr] = 1'b1;
-        if (model.mapped(axi_current.addr) && s_axi_bresp != RESP_OKAY)
-          fail($sformatf("write of 0x%03h across a core reset: bresp %0d", axi_current.addr, s_axi_bresp));
-      end else if (s_axi_bresp != model.write_response(axi_current.addr))
+      if (!write_reset_row && s_axi_bresp != model.write_response(axi_current.addr))
         fail($sformatf("write of 0x%03h: bresp %0d, expected %0d", axi_current.addr, s_axi_bresp,
                        model.write_response(axi_current.addr)));
     end
@@ -538,13 +564,15 @@ module greta_pb_tb;
     if (s_axi_wvalid && s_axi_wready) w_done = 1'b1;
     if (axi_current.write && aw_done && w_done && !write_applied) begin
       write_applied = 1'b1;
-      write_edge = model.now + 1;
+      write_edge = edge_count + 1;
+      write_low_at_handshake = !rst_n;
       write_old = register_value(axi_current.addr);
       if (rst_n) model.write(axi_current.addr, axi_current.data, axi_current.strb);
-      else core_reset_hit = 1'b1;
     end
     if (s_axi_arvalid && s_axi_arready) begin
       ar_done = 1'b1;
+      read_edge = edge_count + 1;
+      read_low_at_handshake = !rst_n;
       model.read(axi_current.raddr, read_expect, read_care, read_resp);
       if (axi_current.write && !(aw_done && w_done))
         fail("read accepted before the pending write");
@@ -570,6 +598,7 @@ module greta_pb_tb;
   longint axi_release_edge = -100;
   bit axi_seen_low = 1'b1;
   int core_reset_axi_edges = 0;
+  bit fall_before_axi_edge = 1'b0;
   bit ready_check_due = 1'b0;
   beat_t held_beat;
   int bist_state = 0;
@@ -662,10 +691,12 @@ module greta_pb_tb;
         fail("AXI outputs or irq not 0 while axi_rst_n is low");
       return;
     end
-    // The slave learns of a core reset at the first or second axi_clk edge
-    // after its assertion, so handshakes are refused from the third on.
-    if (!axi_clk && !rst_n && core_reset_axi_edges >= 2 && (s_axi_awready !== 1'b0 || s_axi_arready !== 1'b0))
-      fail("awready or arready high while the core is in reset");
+    // A handshake can complete at the first axi_clk edge after rst_n falls,
+    // and at the second only when it fell in the clk cycle just before an
+    // axi_clk edge
+    if (!axi_clk && !rst_n && core_reset_axi_edges >= (fall_before_axi_edge ? 2 : 1)
+        && (s_axi_awready !== 1'b0 || s_axi_arready !== 1'b0))
+      fail($sformatf("awready or arready high at edge %0d, rst_n asserted before edge %0d", coming, rst_assert_edge));
     if (coming >= axi_release_edge + 8 && coming >= model.irq_changed + 14 && model.irq_known()
         && coming >= rst_release_edge + 14 && rst_n)
       if (irq !== model.irq_expected())
@@ -737,7 +768,10 @@ module greta_pb_tb;
     in_accepted = 1'b0;
     deq_accepted = 1'b0;
     if (!rst_n) begin
-      if (!rst_seen_low) rst_assert_edge = coming;
+      if (!rst_seen_low) begin
+        rst_assert_edge = coming;
+        fall_before_axi_edge = !axi_clk;
+      end
       rst_seen_low = 1'b1;
       model.reset();
       model.idle_step();
@@ -1813,6 +1847,38 @@ module greta_pb_tb;
       wait_axi();
       check_registers();
     end
+
+    // The access is offered at edge base + 8, so its handshake completes at
+    // H = base + 10, and rst_n falls in the cycle before edge H + n
+    phase("axi_reset_window: a write, a read and both together, with rst_n asserted in each cycle from H - 3 to H + 8");
+    for (int kind = 0; kind < 3; kind++)
+      for (int n = -4; n <= 8; n++) begin
+        axi_request_t access;
+        longint base;
+        access.write = kind != 1;
+        access.read = kind != 0;
+        access.addr = REG_QSEL;
+        access.data = 32'(24 + n + 16 * kind);
+        access.strb = 4'hF;
+        access.raddr = kind == 1 ? REG_ID : REG_QSEL;
+        access.check = 1'b1;
+        @(posedge axi_clk);
+        base = edge_count;
+        fork
+          begin
+            cycles(6);
+            axi_queue.push_back(access);
+          end
+          begin
+            cycles(9 + n);
+            core_reset(16);
+          end
+        join
+        wait_axi();
+        cycles(12);
+        check_register(REG_QSEL);
+      end
+    check_registers();
 
     phase("back to defaults after a core reset");
     core_reset(16);
