@@ -79,6 +79,36 @@ Four of the tests do not fail before their fix. They are kept, because each driv
 
 ``audit_reclaim_late`` holds a reclaimed cell in the auditor with a cell dropped at every edge, which keeps the return queue from taking it, and ends the drops at seven points 100 cycles apart in the pass that follows, then runs random traffic for two passes. The model's trace also needs that cell popped from a free list and allocated within a few cycles after the next sweep reads its group. Pops start only after every cell has been handed out once since reset, and the free-list walks then make a pass about ten times longer, so the bench does not reach that part. The drops use cells of two mark words, because drops of cells of one word hold the sweep as in review row S12.
 
+Tests of the survivors and of the reset window
+----------------------------------------------
+
+The tests below were added after sign-off's mutant run at ``3bf2152``. The two for the survivors drive the case that their mutant changes and cannot kill it, because both mutants are equivalent (see `Survivors`_). Each was also run, with every other run of the bench, on a copy of the RTL of ``5723957`` with its mutant applied by hand, and every run passed. The results are from sign-off's design and bench checks at ``7b01423``, whose RTL is that of ``c6ce825``. The sign-off mutant check has not been run again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 50 24
+
+   * - Test
+     - Run
+     - What it checks
+     - Result
+   * - ``bist_cut_frame``
+     - bist
+     - A frame for queue 11 is cut by the chase and one for queue 29 by the walk. The next cells of each frame are offered at every edge, and the memory test is started through AXI while they are dropped. The cells still offered wait through the test and are taken after it as a new frame, whose end follows. Egress, ``CNT_DROP_CUT``, ``QCOUNT``, ``STATUS``, ``BIST_RESULT`` and ``IRQ_STATUS.BIST`` are checked.
+     - Passes, and with the ``greta_enq`` mutant.
+   * - ``audit_sweep_port_a``
+     - audit
+     - Three cells leaked in different mark words are missed by the sweeps while ingress and dequeues at 85% of the edges keep next-pointer port A writing links and appends. All three must be reclaimed within four passes, with the egress and ``STATUS.FREE_COUNT`` unchanged.
+     - Passes, and with the ``greta_audit`` mutant.
+   * - ``axi_reset_window``
+     - reset
+     - A write of ``QSEL``, a read of ``ID`` and both together, with ``rst_n`` asserted in each ``clk`` cycle from three before the handshake edge H to eight after it (39 trials, both clocks running). Each access is either refused until the core is out of reset, or answered as the table in *Greta-PB interface*, Resets, gives: SLVERR with read data 0 when ``rst_n`` fell before H + 6, else OKAY with the register's value, raised at H + 2, H + 4 or H + 6.
+     - Passes. Fails on the RTL before ``5723957``: ``write of 0x00c with rst_n asserted in cycle 0 after its handshake: bresp 0, expected SLVERR``.
+
+The checks of ``axi_reset_window`` apply to every AXI access of every run, so the resets in mid-traffic of the reset run are judged by the same table. They also hold every response in normal operation to H + 6, and refuse any handshake after the first ``axi_clk`` edge of a core reset, or after the second when ``rst_n`` fell in the ``clk`` cycle just before an ``axi_clk`` edge.
+
+No bench run gives BIST a faulty macro. Planting a stuck bit needs a write into the macro model inside the design, which sign-off's bench does not allow, and the bench already has the twelve runs that sign-off allows. A stuck bit planted that way in a simulation outside sign-off, at ``5723957``, in ``u_bank2.u_mem1``, ``u_bank1.u_mem2``, ``u_bank0.u_mem0``, ``u_nptr`` and ``u_qtab`` in turn, gave ``BIST_RESULT`` 0x04, 0x02, 0x01, 0x10 and 0x20, with ``STATUS.BIST_FAIL``, ``IRQ_STATUS.BIST`` and ``irq`` set, and a healthy test after each gave 0. ``BIST_RESULT`` has one bit per bank, so it does not tell which of a bank's three macros failed.
+
 Survivors
 ---------
 
@@ -91,11 +121,11 @@ Each mutant below survives because no input sequence that the specification allo
    * - Mutant
      - Why no port shows it
    * - ``greta_mbist_seq``: ``bist_busy`` stuck at 1 in the clear of ``np_fail``
-     - ``np_fail`` is set only by a next-pointer read that misses the march pattern, which needs a faulty macro or ``test_mode`` high during a test. Functional operation requires ``test_mode`` low.
+     - ``np_fail`` is set only by a next-pointer read that misses the march pattern, which needs a faulty macro or ``test_mode`` high during a test. Functional operation requires ``test_mode`` low. A faulty macro shows it: with a stuck bit planted in ``u_nptr`` for one test, the healthy test after it still reports ``BIST_RESULT`` bit 4. The bench cannot plant one (see above).
    * - ``greta_enq``: ``reinit`` stuck at 0 in ``drop_valid``
-     - Reinit pulses only at the end of a memory test, after ``in_ready`` has been low for the whole march, so the enqueue stage is always empty then.
+     - Equivalent under the ingress rules of *Greta-PB interface*: ``in_ready`` is a register and is low from the write to ``BIST_CTRL`` until the end of the memory test. ``reinit`` is high only in the test's last cycle, and no cell was accepted at the edge that opens that cycle, so the enqueue stage is empty and ``drop`` is 0 in both versions. ``bist_cut_frame`` starts the test among dropped cells and passes with the mutant.
    * - ``greta_audit``: ``state[3]`` stuck at 0 in the ``LINK`` decode of ``np_read``
-     - It adds a next-pointer read on port A in ``SWEEP_MISS``, the state whose code differs from ``LINK`` in bit 3 only. Port A reads only in cycles without a write, and the read register is used only in ``LINK_DATA``, which always follows a read of its own.
+     - Equivalent for every input sequence. It adds a next-pointer read on port A in ``SWEEP_MISS``, the state whose code differs from ``LINK`` in bit 3 only. The read is granted only in cycles without a link write or append, so it never delays one, and it changes only the port A read register. ``LINK_DATA`` uses that register and is entered only through ``LINK_WAIT`` from a ``LINK`` cycle whose own read was granted. The BIST compare uses it two cycles after a march read, while the auditor is held. ``audit_sweep_port_a`` passes with the mutant.
    * - ``greta_bank``: ``s1_valid`` never reset
      - The bank clock runs while reset is low, so the register clears at the first edge of the 16-cycle minimum reset.
    * - ``greta_bank``: root clock enable terms stuck at 1 (two mutants)
