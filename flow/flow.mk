@@ -81,7 +81,7 @@ ABSTRACT_SOURCE ?= 6_final
 VIEWS := build/greta_bank$(if $(filter-out 6_final,$(ABSTRACT_SOURCE)),/$(ABSTRACT_SOURCE)_views)
 
 $(VIEWS)/4_abstract.hash: build/greta_bank/$(ABSTRACT_SOURCE).odb flow/lib/abstract.tcl \
-  $(FLOW_LIB) constraints/greta_bank_abstract.sdc FORCE
+  flow/lib/lef_antenna.py $(FLOW_LIB) constraints/greta_bank_abstract.sdc FORCE
 	$(hash_inputs)
 
 $(VIEWS)/greta_bank.lef: $(VIEWS)/4_abstract.hash
