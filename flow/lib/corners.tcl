@@ -1,13 +1,10 @@
-# Slow and fast views in one session, for repair at both corners. The cells
-# are read from the platform's Liberty, as sign-off reads them. The kit's
-# newer revision under libs.ref is about 1.3% slower on the top's auditor
-# walk, so timing with it would miss sign-off's figures.
+# Slow and fast views in one session, for repair at both corners
 
 proc read_corner_views {} {
-  global macros black_boxes platform_dir cell_corner
+  global macros black_boxes
   define_corners slow fast
   foreach corner {slow fast} {
-    read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_$cell_corner($corner).lib
+    read_liberty -corner $corner [cell_lib $corner]
     foreach macro $macros {
       read_liberty -corner $corner [sram_lib $macro $corner]
     }
