@@ -1,7 +1,7 @@
 Greta-PB design review
 ======================
 
-The plan was reviewed before design work by reading concrete cases through it: cells, pointers and resets step by step, and the area, timing, power and IR budgets recomputed. Every row below is a case that failed on the plan as first written, or on the RTL as first built. Rows R and M are the first review (serious and minor). Rows S1 to S5 were found by a second reading of the corrected plan, S6 by its protocol models, and S7 to S11 by the same models brought in line with the list management as built, which was then fixed. Rule numbers refer to the rules in *Greta-PB protocol models*, which the specification quotes. Each fix is now part of the specification. The last column names the protocol model, the bench run (``+test=`` of the top testbench, or the bank bench ``tb/greta_bank_tb.sv``), the sign-off check or the project's own script that covers the case.
+The plan was reviewed before design work by reading concrete cases through it: cells, pointers and resets step by step, and the area, timing, power and IR budgets recomputed. Every row below is a case that failed on the plan as first written, or on the RTL as first built. Rows R and M are the first review (serious and minor). Rows S1 to S5 were found by a second reading of the corrected plan, S6 by its protocol models, and S7 to S11 by the same models brought in line with the list management as built, which was then fixed. Rows P1 to P5 were found by reading the trunk gate, the ingress sleep and the synthesized clock gates against the specification before they were built. Rule numbers refer to the rules in *Greta-PB protocol models*, which the specification quotes. Each fix is now part of the specification. The last column names the protocol model, the bench run (``+test=`` of the top testbench, or the bank bench ``tb/greta_bank_tb.sv``), the sign-off check or the project's own script that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +167,28 @@ The plan was reviewed before design work by reading concrete cases through it: c
      - serious
      - The core raises its acknowledge one ``clk`` cycle after it carries out an access, and clears its read data and error flag from ``reg_ready``, so an acknowledge seen high proves a clean access. The slave answers SLVERR with read data 0 when it sees the core in reset before the acknowledge. The accept window stays, because clearing the slave from the core's reset would undo S4.
      - Bench test axi_reset_window, ``rst_n`` asserted in each ``clk`` cycle around a register write and a read.
+   * - P1
+     - The ingress sleeps after eight edges without ``in_valid`` and ``in_ready`` falls, which none of the interface's conditions for a low ``in_ready`` allowed. A sender that raises ``in_valid`` only once it sees ``in_ready`` waits for good.
+     - serious
+     - The sleep and its wake rule are in the interface's list, which now also requires a sender never to wait for ``in_ready`` before raising ``in_valid``.
+     - Bench runs after the change, each sender holding ``in_valid`` until accepted.
+   * - P2
+     - A core reset clears the wake count, so ``in_ready`` stays low after ``rst_n`` is released, and again after a memory test, against the interface's "at most 8 cycles".
+     - minor
+     - The count starts full after a core reset and after a memory test.
+     - Bench runs reset and bist.
+   * - P3
+     - An ``INJ_DATA`` write with ARM after nine idle edges: if the trunk enable took the arm pulse from its register's output, the edge at which the banks sample the pulse would be stopped, and the injection lost without a sign.
+     - serious
+     - The trunk enable takes ``INJ_DATA.ARM`` and the armed state, which are set a cycle ahead of the pulse.
+     - The top's assertion that the trunk gate is open whenever a bank's pins call for an edge, in every bench run.
+   * - P4
+     - ``clockgate -tie_lo SCE`` leaves every synthesized gate's scan enable tied low, so in shift those branches are clocked only when chain data happens to open them and the chains fail the flush.
+     - serious
+     - The floorplan stage connects the test enable of every clock gate, found by the Liberty's ``clock_gate_test_pin``, to ``scan_en``.
+     - The project's scan shift simulation on the final netlists.
+   * - P5
+     - The proposal's read count of 7 kept the trunk on for eight edges after a read command, against the five that the command register and four stages need, and its idle figures did not add up.
+     - minor
+     - The count is loaded with 4, and the figures are taken from the breakdown of run 017.
+     - The top's assertion as for P3.

@@ -120,6 +120,9 @@ A cell is accepted at every rising edge of ``clk`` at which ``in_valid`` and ``i
 - while no free cell is available (all 1,024 cells are held by queues or in flight);
 - while the write buffers could overflow (see `Throughput and the write buffer`_);
 - while a memory test runs, from the write to ``BIST_CTRL`` until its end.
+- while the ingress sleeps, after eight edges at which ``in_valid`` was low. ``in_ready`` rises in the cycle after the first edge at which ``in_valid`` is high again, so a cell offered to a sleeping buffer is accepted at its second edge.
+
+A sender must never wait for ``in_ready`` before it raises ``in_valid``, and keeps ``in_valid`` and the cell until the cell is accepted. A sender that waits for ``in_ready`` first would wait for good on a sleeping buffer.
 
 A cell for an invalid queue (40 to 63) is accepted, dropped and counted in ``CNT_DROP_INVALID``. It uses no buffer cell and does not affect any queue's frames.
 

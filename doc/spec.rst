@@ -281,7 +281,7 @@ Clocks, resets and modes
    * - ``clk``
      - ``clk``
      - 10 ns
-     - Core. One tree from the port with a root gate in each bank.
+     - Core. One tree from the port for the top, and a gated trunk to the banks, each with a root gate of its own.
    * - ``axi_clk``
      - ``axi_clk``
      - 20 ns
@@ -293,7 +293,7 @@ Clocks, resets and modes
 
 The ``axi_clk`` tree is built to the same insertion delay as the ``clk`` tree, so transfers between the two need no hold padding and each one has the 10 ns between adjacent edges.
 
-At the top, the banks' ``clk`` pins come off the tree builder's net and get a trunk of their own: from the ``clk`` port down the west gutter to the middle of the bank stack, split in two halves, each half again at the middle of its two banks, and into each bank's channel to its pin, with a buffer every 600 um. Every bank sees the same wire and buffers. A bank's flops see the clock about 2 ns (slow corner) after its pin, which its timing views give as the clock tree path. The register tree is delayed at its root until the registers' mean arrival equals the banks' flops' mean arrival, and ``axi_clk`` is then delayed at its port to the same mean. Without the trunk the tree builder clocked the farthest bank 3.3 ns after the nearest.
+At the top, the banks' ``clk`` pins come off the tree builder's net and get a trunk of their own: from the trunk gate ``u_trunk_gate`` beside the ``clk`` port down the west gutter to the middle of the bank stack, split in two halves, each half again at the middle of its two banks, and into each bank's channel to its pin, with a buffer every 600 um. Every bank sees the same wire and buffers. A bank's flops see the clock about 2 ns (slow corner) after its pin, which its timing views give as the clock tree path. The register tree is delayed at its root until the registers' mean arrival equals the banks' flops' mean arrival, and ``axi_clk`` is then delayed at its port to the same mean. Without the trunk the tree builder clocked the farthest bank 3.3 ns after the nearest.
 
 .. list-table::
    :header-rows: 1
@@ -363,7 +363,7 @@ The design is fully scanned with ``sg13g2_sdfrbp`` flops, inserted after synthes
 Power
 -----
 
-The data macros are enabled only in cycles that access them. Each bank has a root clock gate at its ``clk`` pin, enabled by ``clk_en`` from the top's scheduler, which stops the bank when idle. Only the bank's ingress register runs on the ungated branch, because ``in_data`` is captured at every edge. Inside, each pipeline register group has its own gate opened by the valid bit that travels with its command, and each write-buffer entry has its own gate opened only by its push. The bank keeps its root gate open while its write buffer holds an entry, so buffered writes always drain. The top's queue-state flops are gated per queue.
+The data macros are enabled only in cycles that access them. Each bank has a root clock gate at its ``clk`` pin, enabled by ``clk_en`` from the top's scheduler, which stops the bank when idle. Only the bank's ingress register runs on the bank's ungated branch, because ``in_data`` is captured at every edge that can accept a cell. Inside, each pipeline register group has its own gate opened by the valid bit that travels with its command, and each write-buffer entry has its own gate opened only by its push. The bank keeps its root gate open while its write buffer holds an entry, so buffered writes always drain. The top's queue-state flops are gated per queue.
 
 The root gate alone would not meet the 25% target. At 25% offered load the block makes 0.25 x 76.5 = 19.1 M accesses/s, 0.19 per cycle, half of them reads and half writes. A root gate held for the whole pipeline stays open five cycles for a read and two for a write:
 
@@ -389,6 +389,40 @@ The root gate alone would not meet the 25% target. At 25% offered load the block
      - 37 to 47% of full load
 
 The result lands near 50% against the target of 45%. With a gate per register group and per write-buffer entry, the clock behind the root gate runs only where a command or a push is, so its power falls about in step with the load.
+
+Trunk gate and ingress sleep
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the first routed netlists (run 017) idle still took 24.1% of full load. Nothing behind the banks' root gates or the top's own gates ran at idle. The power went to the top's ungated tree with its 1,331 flops (13.7 mW of 96.8), the banks' ungated branches with the four ingress registers (6.6 mW), the bank trunk (0.9 mW) and the root delay buffers (0.3 mW). Two changes take out most of it.
+
+The whole bank trunk sits behind one gate, ``u_trunk_gate``, beside the ``clk`` port. Its enable is the top register ``trunk_enable``, loaded at every edge with the OR of the terms below, at the same edge that loads the banks' ``clk_en``. Every term of a bank's own root enable is covered one cycle ahead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Term
+     - Bank edges it covers
+   * - ``ingress_open``
+     - The edge that can accept a cell, whose ``in_data`` the ingress registers capture.
+   * - ``push_next``, ``read_next``
+     - The push of an accepted cell and the command register of a read, one edge later.
+   * - A read in the pipeline
+     - Four more edges after a read's command, for its four stages (a count loaded with 4).
+   * - ``wb_pending``
+     - Every edge until the write buffers have drained, from the enqueue's mirror of their occupancy, which follows the banks' drain rule exactly.
+   * - ``inj_busy``
+     - The arm and disarm pulses of data error injection, from ``INJ_DATA.ARM`` onwards, so that the pulse's edge is covered by the register that launches it.
+   * - ``bank_clock_force``
+     - A memory test, including the banks' ``bist_start`` two cycles after the force.
+   * - ``bank_rst_q``
+     - The banks' reset. The register itself is set by the core reset.
+
+The ingress sleeps after eight edges without ``in_valid``: ``ingress_open`` is ``in_valid`` or a count of the last eight edges, and ``in_ready`` is loaded with it, so every edge that can accept a cell passes the trunk gate. A cell offered to a sleeping buffer is accepted at the second edge that sees it (see *Greta-PB interface*, Ingress). The count starts full after a core reset and after a memory test. Dequeue requests need no wake-up, because the read command is known a cycle ahead, as for the banks' own root gates. An assertion in the top checks at every edge of every bench run that the trunk gate is open whenever ``in_ready`` is high, a bank's ``clk_en``, ``wr_push``, ``rd_valid``, ``bist_start``, ``inj_arm`` or reset is asserted, or a read is in the banks' pipeline.
+
+The top's registers with a load enable get clock gates in synthesis. Yosys's ``clockgate`` pass puts one ``sg13g2_slgcp_1`` in front of every set of four or more flops that share a clock and an enable, before flop mapping. The floorplan stage connects each such gate's ``SCE``, tied low in synthesis, to ``scan_en``, as the RTL does for its own gates. Registers without an enable stay on the ungated tree: synchronizers, valid bits, the ingress count, ``trunk_enable`` and the auditor's walk, which keeps its rate at idle while ``CTRL.AUDIT_EN`` is set. In a trial synthesis it put in 94 gates, and the top's own logic fell from 31,090 to 27,642 cells.
+
+The root delay buffers stay where they are. They drive the always-on part of the register tree and ``axi_clk``, and took 0.26 mW of idle in run 017, 0.3% of full load. Putting them behind the gates would need a chain of their own on every gated branch.
 
 .. list-table::
    :header-rows: 1
