@@ -18,6 +18,10 @@ set macros {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 # the copies into one
 set keep_registers {bank_push bank_read bank_clk_en bank_rst_q bank_push_addr bank_read_addr}
 
+# Registers with a load enable get a clock gate in synthesis, for sets of
+# four flops or more. The bank gates its register groups in its RTL.
+set clock_gate_min_flops 4
+
 # Constraints by mode, the first one timed by the flow
 set modes {func shift bist}
 set sdc(func) constraints/greta_pb.sdc

@@ -41,6 +41,49 @@ foreach inst [$block getInsts] {
   [$inst findITerm SCE] connect $scan_enable
 }
 
+# Clock gates from synthesis have their test enable tied low. Each one takes
+# scan_en instead, as the gates of the RTL do, so that every gated branch
+# shifts. The gates are found by the Liberty's clock_gate_test_pin.
+set liberty [open [cell_lib slow]]
+set gate_test_pins [dict create]
+while {[gets $liberty line] >= 0} {
+  if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> cell]} {
+  } elseif {[regexp {^\s*pin\s*\(\s*"?(\w+)"?\s*\)} $line -> pin]} {
+  } elseif {[regexp {clock_gate_test_pin\s*:\s*"?true} $line]} {
+    dict set gate_test_pins $cell $pin
+  }
+}
+close $liberty
+if {![dict size $gate_test_pins]} {
+  puts "ERROR no clock gate with a test pin in [cell_lib slow]"
+  exit 1
+}
+set rewired 0
+set gates 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $gate_test_pins $master]} {
+    continue
+  }
+  incr gates
+  set iterm [$inst findITerm [dict get $gate_test_pins $master]]
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [$net getName] eq [$scan_enable getName]} {
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $scan_enable
+  incr rewired
+  if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set tie [[lindex [$net getITerms] 0] getInst]
+    if {[[$tie getMaster] getName] in [list [lindex $tie_low 0] [lindex $tie_high 0]]} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+    }
+  }
+}
+puts "clock gates: $gates, $rewired test enables joined to scan_en"
+
 source flow/$level/floorplan.tcl
 check_power_grid -floorplanning -net VDD
 check_power_grid -floorplanning -net VSS

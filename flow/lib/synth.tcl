@@ -53,6 +53,13 @@ chformal -remove
 yosys rename -wire
 opt -purge
 
+# Clock gates for registers with a load enable, one for each set of flops
+# that share a clock and an enable. SCE is tied low here and joins scan_en
+# in the scan stage, so that every gated branch shifts.
+if {[info exists clock_gate_min_flops]} {
+  clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $clock_gate_min_flops
+}
+
 # Flops: every one becomes sg13g2_dfrbp_1, which scan replacement swaps
 set dont_use_args {}
 foreach cell $synth_dont_use {
