@@ -54,6 +54,7 @@ detailed_placement
 # their own after it, balanced by construction. The tree builder clocked the
 # farthest bank 3.3 ns after the nearest one.
 set block_clock_pins {}
+set block_clock_net NULL
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $black_boxes} {
     continue
@@ -61,7 +62,23 @@ foreach inst [$block getInsts] {
   set iterm [$inst findITerm $block_clock_pin]
   lassign [$iterm getAvgXY] found x y
   lappend block_clock_pins [list $iterm $x $y]
+  set block_clock_net [$iterm getNet]
   $iterm disconnect
+}
+
+# The trunk gate in front of the blocks comes off the clock net too, and is
+# placed beside the clock port after the tree, at the head of the trunk
+set trunk_gate NULL
+if {$block_clock_net ne "NULL"} {
+  foreach iterm [$block_clock_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set trunk_gate [$iterm getInst]
+    }
+  }
+}
+if {$trunk_gate ne "NULL"} {
+  puts "trunk gate [$trunk_gate getName]"
+  [$trunk_gate findITerm CLK] disconnect
 }
 
 # Tree from the clk pin through the root gate and the group and entry gates
@@ -245,13 +262,21 @@ if {[llength $block_clock_pins]} {
   }
   set middle [list $gutter_x [expr {$sum / [llength $block_clock_pins]}]]
 
-  # The trunk starts at the clock port, beside the tree's root
+  # The trunk starts at the clock port, beside the tree's root, behind the
+  # trunk gate where there is one
   set port [$block findBTerm [lindex $clock_ports 0]]
   set root_net [$port getNet]
   lassign [$port getFirstPinLocation] found root_x root_y
   set root_y [expr {$root_y - round(10.0 * $dbu)}]
+  set trunk_start $root_net
+  if {$trunk_gate ne "NULL"} {
+    $trunk_gate setLocation $root_x $root_y
+    $trunk_gate setPlacementStatus PLACED
+    [$trunk_gate findITerm CLK] connect $root_net
+    set trunk_start $block_clock_net
+  }
   set turn [list $gutter_x $root_y]
-  set trunk_net [lay_buffers $root_net [concat [segment [list $root_x $root_y] $turn] \
+  set trunk_net [lay_buffers $trunk_start [concat [segment [list $root_x $root_y] $turn] \
     [segment $turn $middle]] block_trunk_root]
   build_trunk $trunk_net $middle $block_clock_pins block_trunk
   global_connect
@@ -332,6 +357,9 @@ if {[llength $block_clock_pins]} {
   lassign [$port getFirstPinLocation] found x y
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 20.0}]]
   set trunk_side block_trunk_root_0/A
+  if {$trunk_gate ne "NULL"} {
+    set trunk_side [$trunk_gate getName]/CLK
+  }
   set per_buffer 0
   set inserted 0
   set gap [expr {[block_arrival] - [mean_clock_arrival $reference slow]}]
