@@ -14,18 +14,16 @@ set sram_corner(slow) slow_1p08V_125C
 set sram_corner(typ) typ_1p20V_25C
 set sram_corner(fast) fast_1p32V_m55C
 
-# Liberty from the platform where it has a view, as sign-off reads it. The
-# kit's newer cell revision under libs.ref is about 1.3% slower, so the flow
-# would otherwise time against other delays than sign-off.
+# Cell Liberty from the platform, as sign-off reads it. The kit's newer
+# revision under libs.ref is about 1.3% slower, so the flow would otherwise
+# time against other delays than sign-off. The platform's SRAM views give
+# the data outputs a max capacitance of 0, which stops repair (RSZ-0169), so
+# the SRAMs keep the kit's views.
 proc cell_lib {corner} {
   return $::platform_dir/lib/sg13g2_stdcell_$::cell_corner($corner).lib
 }
 
 proc sram_lib {name corner} {
-  set file $::platform_dir/lib/${name}_$::sram_corner($corner).lib
-  if {[file exists $file]} {
-    return $file
-  }
   return $::kit_dir/sg13g2_sram/lib/${name}_$::sram_corner($corner).lib
 }
 
