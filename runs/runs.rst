@@ -177,3 +177,21 @@ Slack in ns at slow_1p08V_125C in the functional mode. Placed runs have ideal cl
      - 0
      - 0
      - 623,280
+   * - 017-idle-power-breakdown
+     - greta_pb
+     - power breakdown of the final views of runs 014 and 015
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 018-corner-rc
+     - both
+     - flow extraction and timing against sign-off on the final databases; ECO with slow RC on a copy of the top's route
+     - +0.097
+     - 0
+     - 0.024
+     - 
+     - 0
+     - 

@@ -10,7 +10,7 @@ The picture is the routed top of run 015.
 
 ## Status
 
-Both levels are routed to GDS and have had a whole sign-off run, and neither is signed off yet (bank: run 014, one check failed; top: run 016, whose second run ends SIGNOFF OPEN with slack, clocks and levels on the pending list). The RTL is frozen at `3bf2152`. The layout figures below come from the flow scripts of commit `f96aab2` (bank: run 014, top: run 015; the bank was built before the ECO stage gained its setup repair, which its route did not need). The bench figures come from the frozen RTL, and the own checks' figures from the scripts of the commit that carries this README.
+Both levels are routed to GDS and have had a whole sign-off run, and neither is signed off yet (bank: run 014, one check failed; top: run 016, whose second run ends SIGNOFF OPEN with slack, clocks and levels on the pending list). The RTL was frozen at `3bf2152`; since then the auditor's queue view and the AXI slave's reset window have changed with their reasons (see the specification's Status), and no level has been rebuilt from them yet. The layout figures below come from the flow scripts of commit `f96aab2` (bank: run 014, top: run 015; the bank was built before the ECO stage gained its setup repair, which its route did not need). The bench figures come from the frozen RTL, and the own checks' figures from the scripts of the commit that carries this README.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -33,24 +33,24 @@ Both levels are routed to GDS and have had a whole sign-off run, and neither is 
 
 Closed:
 
-- The specification, interface, review table (`doc/design_review.rst`, rows R1 to S12), integration notes, protocol models (`make model`) and verification status (`doc/verification.rst`).
+- The specification, interface, review table (`doc/design_review.rst`, rows R1 to S13 and P1 to P5), integration notes, protocol models (`make model`) and verification status (`doc/verification.rst`).
 - The RTL, frozen. Both testbenches pass, with coverage of 98.2% of lines and 95.8% of branches at the top, and mutants caught at 27 of 30 and 20 of 20; CI runs lock, design, bench, coverage and mutants at both levels.
 - The flow of both levels from RTL to GDS, with scan stitching, the bank trunk and balanced clock trees, routing, an ECO on the extracted database, and the hand-off views (`make handoff`).
 - Bank sign-off: every check passes but one (run 014).
 - Top sign-off: lock, design, size, placement, antenna, grid, bench, equiv, rtl, parasitics, electrical, corners, coverage, constrained, exceptions, sdc, macros, gatesim, power, routing, ir, mutants, LVS, DRC and goals pass (run 016). Structure and crossings pass with the configuration entries (lockup latches, two constant AXI response bits, two reset synchronizers) added after its first run.
 - Own checks on the final views: scan shift of the bank's chains and of the 20 chains of the top, four-state simulation of both levels, dequeue latency, macro enables, the IR maps and the floorplan targets pass (run 016).
 
-Open, each with its row in `signoff/pending`:
+Open, each with its row in `signoff/pending`. The flow and RTL changes below are committed, and none is in a routed database yet:
 
-- The top's setup misses by 0.341 ns at the slow corner with maximum RC, on the auditor's walk (`u_audit/chain` through the 40-way queue view to `next_cell`). The flow extracts at nominal RC and saw +0.142 ns, so the ECO has to repair against the slow corner's RC.
-- Clock-pin slew at the typical corner: 152 ps (bank) and 371 ps (top), against 150 ps, in both cases at a sink far from the rest of its leaf net. The tree stage splits leaf nets by fanout, and needs to split them by span too.
-- 42 of the top's scan flops are on no chain: repair had sized them to `sg13g2_sdfrbp_2` before stitching, which takes `sg13g2_sdfrbp_1` only.
-- Idle power is 24.1% of full load against 15%. At idle the clock network (14.1 mW, with 73 delay buffers at the clock roots) and the flops' clock pins (8.3 mW) take nearly all of the 23.3 mW.
-- Flat timing of the top with its banks misses hold at top input ports by up to 0.359 ns, because the flat session counts the port budgets from a mean that includes the banks' flops. Paths through the bank pins meet setup and hold.
+- The top's setup misses by 0.341 ns at the slow corner (run 016) on the auditor's walk. The flow now extracts and times each corner with sign-off's RC and Liberty (run 018: within 3 ps of sign-off on the same database), an ECO with that RC on a copy of the route reached +0.097 ns with the walk at +0.249 ns, and the walk now selects its queue view by a registered one-hot.
+- Clock-pin slew at the typical corner: 152 ps (bank) and 371 ps (top), against 150 ps. The tree stage now also splits leaf nets wider than 400 um; scratch trees read 45 ps and 47 ps at typical after global routing.
+- 42 of the top's scan flops are on no chain in run 015. Stitching now finds scan cells by their Liberty definition and fails on an unchained flop (3,165 of 3,165 on a scratch copy).
+- Idle power is 24.1% of full load against 15%. Run 017 breaks it down: 13.7 mW in the top's ungated tree and flops, 6.6 mW in the banks' ingress branches, 0.26 mW in the root delay buffers. Synthesis now clock-gates the top's enable registers. The trunk gate and ingress sleep are specified and reviewed (rows P1 to P5) but their RTL is not in, because its first version failed bench run collide.
+- Flat timing now counts the port budgets from the top's own registers, as the top's sign-off does, and misses hold by 0.017 ns from `u_bank0` to the `out_data[121]` port (final views of runs 014 and 015).
 - The top's `levels` check fails while the bank's own run fails.
-- The antenna rule on nets across the banks' edges is not judged by sign-off, because the bank's abstract has no antenna areas; the stricter deck described for partitions has not been run.
+- The bank's abstract now carries antenna areas, which the top's antenna check judges (on a copy of run 015: 0 violations, 50 bank pins protected only by the diodes beside them). The stricter antenna deck passes the bank (206.5 against 220) and fails the top (232.7).
 - At a release the bank's design bench alone binds, and it catches 86.7% and 75% of the bank's mutants, with 98.8% of lines and 94.1% of branches.
-- The AXI slave can accept a transaction at the first or second `axi_clk` edge after `rst_n` falls. It completes with SLVERR and read data 0, as does every access that the core has not carried out when its reset comes (review row S13), and the bench test that checks this, axi_reset_window, is not written yet. This departure from the reset rule is kept because clearing the slave from the core's reset would bring back the metastability that review row S4 removes.
+- The AXI slave can accept a transaction at the first or second `axi_clk` edge after `rst_n` falls. It completes with SLVERR and read data 0, as does every access that the core has not carried out when its reset comes (review row S13), and bench test axi_reset_window checks it in each cycle of the window. This departure from the reset rule is kept because clearing the slave from the core's reset would bring back the metastability that review row S4 removes.
 
 ## Tools
 
