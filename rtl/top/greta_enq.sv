@@ -5,7 +5,9 @@
 // same cycle, with the link {pointer, EOP} written at the old tail a cycle
 // later. After a cut inside a frame the rest of that frame is dropped there
 // and freed again. in_ready looks one cell ahead at the free pointers and at
-// a mirror of the bank write buffers.
+// a mirror of the bank write buffers. After eight edges without in_valid
+// the ingress sleeps: in_ready falls, and the bank trunk may stop, until
+// in_valid is seen again.
 
 module greta_enq (
   input  logic        clk,
@@ -59,6 +61,11 @@ module greta_enq (
   output logic [3:0]  inj_bank_arm,
   output logic        inj_data_done,
 
+  // Bank trunk enable terms
+  output logic        ingress_open,
+  output logic        wb_pending,
+  output logic        inj_busy,
+
   // Events and status
   output logic        ev_drop_invalid,
   output logic        ev_drop_cut,
@@ -84,6 +91,7 @@ module greta_enq (
   logic [4:0]  ahead;
   logic        room;
   logic        ready_next;
+  logic [2:0]  ingress_left;
 
   logic        arm_pulse;
   logic        disarm_pulse;
@@ -203,6 +211,23 @@ module greta_enq (
   assign ahead = occupancy_next + 5'(store) - 5'(drain_ahead);
   assign room = ahead < 5'(WB_DEPTH);
 
+  // Ingress wake. in_ready and the bank trunk enable are loaded from the
+  // same ingress_open, so every edge that can accept a cell reaches the
+  // banks' ingress registers.
+  assign ingress_open = in_valid | (ingress_left != '0);
+
+  // The count starts full after a reset and after a memory test, so that
+  // in_ready rises then as it did before the ingress could sleep
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ingress_left <= 3'd7;
+    end else if (in_valid || reinit) begin
+      ingress_left <= 3'd7;
+    end else if (ingress_left != '0) begin
+      ingress_left <= ingress_left - 3'd1;
+    end
+  end
+
   // in_ready
   assign ready_next = ~hold & ~reinit & free_available & room;
 
@@ -210,9 +235,12 @@ module greta_enq (
     if (!rst_n) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= ready_next;
+      in_ready <= ready_next & ingress_open;
     end
   end
+
+  // A buffered write needs bank edges until it drains
+  assign wb_pending = (occupancy != '0) | (occupancy_next != '0);
 
   // Data error injection: the banks arm on a pulse and corrupt their next
   // push. If ARM is cleared before a push, a second pulse to every bank
@@ -232,6 +260,7 @@ module greta_enq (
   end
 
   assign inj_bank_arm = ({4{arm_pulse}} & inj_data_bank_mask) | {4{disarm_pulse}};
+  assign inj_busy = inj_data_arm | armed | arm_pulse | disarm_pulse;
   assign inj_data_done = armed & stage_valid & ~disarm_pulse;
 
   // Events

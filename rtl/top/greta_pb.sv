@@ -270,6 +270,12 @@ module greta_pb (
   logic [3:0]   bank_read;
   logic [9:0]   bank_read_addr [4];
   logic [3:0]   bank_clk_en;
+  logic         trunk_enable;
+  logic         trunk_clk;
+  logic [2:0]   read_left;
+  logic         ingress_open;
+  logic         wb_pending;
+  logic         inj_busy;
   logic [3:0]   bank_corrected;
   logic [3:0]   bank_uncorrectable;
 
@@ -442,6 +448,9 @@ module greta_pb (
     .inj_data_bank_mask (inj_data_bank_mask),
     .inj_bank_arm       (inj_bank_arm),
     .inj_data_done      (inj_data_done),
+    .ingress_open       (ingress_open),
+    .wb_pending         (wb_pending),
+    .inj_busy           (inj_busy),
     .ev_drop_invalid    (ev_drop_invalid),
     .ev_drop_cut        (ev_drop_cut),
     .busy               (enq_busy)
@@ -782,6 +791,42 @@ module greta_pb (
     end
   end
 
+  // Bank trunk gate. The trunk enable covers every edge that some bank
+  // needs: a cell that can be accepted, a push or read command, a buffered
+  // write still to drain, a read in the bank pipeline (its command register
+  // and four stages), error injection, BIST and the banks' reset. It is
+  // loaded at the same edge as the banks' clk_en, so both gates pass the
+  // same next edge.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_left <= '0;
+      trunk_enable <= 1'b1;
+    end else begin
+      if (read_next) begin
+        read_left <= 3'd4;
+      end else if (read_left != '0) begin
+        read_left <= read_left - 3'd1;
+      end
+      trunk_enable <= ingress_open | push_next | read_next | (read_left != '0) | wb_pending |
+                      inj_busy | bank_clock_force | (|bank_rst_q);
+    end
+  end
+
+  // Every edge that the banks' pins call for passes the trunk gate
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      assert (trunk_enable || !(in_ready || (|bank_clk_en) || (|bank_push) || (|bank_read) ||
+                                (read_left != '0) || bank_bist_start || (|inj_bank_arm) || (|bank_rst_q)));
+    end
+  end
+
+  greta_clock_gate u_trunk_gate (
+    .clk         (clk),
+    .enable      (trunk_enable),
+    .test_enable (scan_en),
+    .gated_clk   (trunk_clk)
+  );
+
   // Bank resets. The retiming flop sets at once and clears on a clock edge,
   // and the bank sees its inverse, so the assertion reaches the bank at once
   // and the release on a clock edge. The test-mode bypass follows it, so
@@ -798,7 +843,7 @@ module greta_pb (
 
   // Banks, bank 0 nearest the top band
   greta_bank u_bank0 (
-    .clk               (clk),
+    .clk               (trunk_clk),
     .rst_n             (bank_rst_n[0]),
     .clk_en            (bank_clk_en[0]),
     .in_data           (in_data[127:0]),
@@ -824,7 +869,7 @@ module greta_pb (
   );
 
   greta_bank u_bank1 (
-    .clk               (clk),
+    .clk               (trunk_clk),
     .rst_n             (bank_rst_n[1]),
     .clk_en            (bank_clk_en[1]),
     .in_data           (in_data[255:128]),
@@ -850,7 +895,7 @@ module greta_pb (
   );
 
   greta_bank u_bank2 (
-    .clk               (clk),
+    .clk               (trunk_clk),
     .rst_n             (bank_rst_n[2]),
     .clk_en            (bank_clk_en[2]),
     .in_data           (in_data[383:256]),
@@ -876,7 +921,7 @@ module greta_pb (
   );
 
   greta_bank u_bank3 (
-    .clk               (clk),
+    .clk               (trunk_clk),
     .rst_n             (bank_rst_n[3]),
     .clk_en            (bank_clk_en[3]),
     .in_data           (in_data[511:384]),
