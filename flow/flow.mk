@@ -142,7 +142,7 @@ $(eval $(call late_stages,greta_pb))
 # Every landing runs them on the bank.
 MODES := func shift bist
 
-.PHONY: ci-place ci-place-faults check-floorplan check-floorplan-faults test-place test-early test-floorplan
+.PHONY: ci-place ci-place-faults scan-faults check-floorplan check-floorplan-faults test-place test-early test-floorplan
 check-place-%: build/%/3_place.odb
 	@for mode in $(MODES); do \
 	  LEVEL=$* MODE=$$mode $(OPENROAD) -db $< flow/lib/check_constraints.tcl \
@@ -191,7 +191,15 @@ check-floorplan-faults: build/greta_bank/3_place.odb
 	$(call expect_failure,open_scan_enable,LEVEL=greta_bank \
 	  DAMAGE=tests/cases/open_scan_enable.tcl $(OPENROAD) -db $< scripts/check_floorplan,SCE open)
 
-test-place: ci-place ci-place-faults
+# The scan stage on a copy of the bank's placement, with one flop dropped
+# from its chain
+scan-faults: build/greta_bank/3_place.odb
+	@rm -rf build/checks/scan_faults && mkdir -p build/checks/scan_faults
+	@cp $< build/checks/scan_faults/3_place.odb
+	$(call expect_failure,scan_flop_left_off,LEVEL=greta_bank OUT_DIR=build/checks/scan_faults \
+	  DAMAGE=tests/cases/scan_flop_left_off.tcl $(OPENROAD) flow/lib/scan.tcl,on no chain)
+
+test-place: ci-place ci-place-faults scan-faults
 
 test-floorplan: check-floorplan check-floorplan-faults
 
