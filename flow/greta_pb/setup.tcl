@@ -27,6 +27,7 @@ set modes {func shift bist}
 set sdc(func) constraints/greta_pb.sdc
 set sdc(shift) constraints/greta_pb_shift.sdc
 set sdc(bist) constraints/greta_pb_bist.sdc
+set sdc(abstract) constraints/greta_pb_abstract.sdc
 set asynchronous_inputs {rst_n axi_rst_n}
 
 # Floorplan
