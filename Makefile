@@ -33,21 +33,14 @@ signoff:
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
-# Hand-off views: the bank's abstract and the top's GDS, netlists, SPEF and
-# SDC, each level's from its final database
-HANDOFF := build/handoff
-
+# Hand-off views of both levels under build/handoff (scripts/handoff.mk)
 handoff: final-greta_bank abstract-greta_bank final-greta_pb
-	@mkdir -p $(HANDOFF)
-	cp build/greta_bank/greta_bank.lef build/greta_bank/greta_bank_*.lib $(HANDOFF)/
-	for level in $(LEVELS); do \
-	  for view in gds v spef sdc def; do cp build/$$level/6_final.$$view $(HANDOFF)/$$level.$$view; done; \
-	done
-	@ls -l $(HANDOFF)
+	@$(MAKE) --no-print-directory handoff-views
 
 -include flow/flow.mk
 -include scripts/gatesim.mk
 -include scripts/layout_checks.mk
+-include scripts/handoff.mk
 
 clean:
 	rm -rf build/ci
