@@ -66,46 +66,106 @@ The block routes up to TopMetal2, so the chip cannot route over it. Supply enter
 Hand-off views
 --------------
 
-Every view is built from the checkout by make, into ``build/``. ``make signoff`` is to rebuild all of them from a clean checkout, both levels to GDS, and to run the sign-off checks on them.
+``make handoff`` builds both levels to GDS, writes the abstract of each level and then collects every view under ``build/handoff/``, in one folder per level. Each file name gives the level, the view and the corner or mode. The released views come from the release run recorded under ``runs/``, and the last column names that run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 46 20 18
+   :widths: 27 43 20 10
 
    * - View
      - Contents
-     - Target
-     - Exists
-   * - GDS
-     - ``greta_pb`` with the four banks merged
-     - ``make signoff``
-     - no
-   * - LEF
-     - Abstract of ``greta_pb``
-     - ``make signoff``
-     - no
-   * - Liberty
-     - ``greta_pb`` at slow_1p08V_125C, fast_1p32V_m40C and typ_1p20V_25C
-     - ``make signoff``
-     - no
-   * - Netlist
-     - Synthesized netlist of ``greta_pb``
-     - ``make synth-greta_pb``
-     - no
-   * - Netlist
-     - Final netlists of ``greta_pb`` and ``greta_bank``, with scan
-     - ``make signoff``
-     - no
-   * - SPEF
-     - Parasitics of both levels, per corner
-     - ``make signoff``
-     - no
-   * - SDC
-     - Constraints of each level by mode (``func``, ``shift``, ``bist``)
-     - ``constraints/``
-     - bank only
+     - Written to
+     - Made by
+   * - ``greta_bank.lef``
+     - Abstract of the bank: pins, obstructions on Metal1 to TopMetal1, and the antenna areas of every signal pin
+     - ``build/handoff/greta_bank/``
+     - run NNN
+   * - ``greta_bank_slow.lib``, ``greta_bank_typ.lib``, ``greta_bank_fast.lib``
+     - Timing model of the bank at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
+     - ``build/handoff/greta_bank/``
+     - run NNN
+   * - ``greta_bank.gds``
+     - Layout of the bank
+     - ``build/handoff/greta_bank/``
+     - run NNN
+   * - ``greta_bank.v``
+     - Final netlist of the bank, with scan, without filler cells
+     - ``build/handoff/greta_bank/``
+     - run NNN
+   * - ``greta_bank_typ.spef``, ``greta_bank_slow.spef``, ``greta_bank_fast.spef``
+     - Parasitics of the bank at nominal RC, and at 1.12 and 0.88 times the nominal wire capacitance
+     - ``build/handoff/greta_bank/``
+     - run NNN
+   * - ``greta_bank_func.sdc``, ``greta_bank_shift.sdc``, ``greta_bank_bist.sdc``
+     - Constraints of the bank by mode
+     - ``build/handoff/greta_bank/``
+     - run NNN
+   * - ``greta_bank_ir_vdd.png``, ``greta_bank_ir_vss.png``
+     - Static IR drop of the bank's Metal1 rails at 1.25 times full-load power
+     - ``build/handoff/greta_bank/``
+     - run NNN
+   * - ``greta_pb.lef``
+     - Abstract of the block for the chip: pins, the supply taps on TopMetal2, obstructions on Metal1 to TopMetal2, and the antenna areas of every signal pin
+     - ``build/handoff/greta_pb/``
+     - run NNN
+   * - ``greta_pb_slow.lib``, ``greta_pb_typ.lib``, ``greta_pb_fast.lib``
+     - Timing model of the block at the three corners, built on the banks' models of the same corner
+     - ``build/handoff/greta_pb/``
+     - run NNN
+   * - ``greta_pb.gds``
+     - Layout of the block, with the bank's layout merged in
+     - ``build/handoff/greta_pb/``
+     - run NNN
+   * - ``greta_pb.v``
+     - Final netlist of the block, in which the four banks are cells of type ``greta_bank``
+     - ``build/handoff/greta_pb/``
+     - run NNN
+   * - ``greta_pb_with_banks.v``
+     - The same netlist followed by the bank's final netlist, so that it holds the module ``greta_bank``
+     - ``build/handoff/greta_pb/``
+     - run NNN
+   * - ``greta_pb.def``
+     - Routed DEF of the block
+     - ``build/handoff/greta_pb/``
+     - run NNN
+   * - ``greta_pb_typ.spef``, ``greta_pb_slow.spef``, ``greta_pb_fast.spef``
+     - Parasitics of the nets of the block outside the banks, at the same three RC corners as the bank's
+     - ``build/handoff/greta_pb/``
+     - run NNN
+   * - ``greta_pb_func.sdc``, ``greta_pb_shift.sdc``, ``greta_pb_bist.sdc``
+     - Constraints of the block by mode
+     - ``build/handoff/greta_pb/``
+     - run NNN
+   * - ``greta_pb_ir_vdd.png``, ``greta_pb_ir_vss.png``
+     - Static IR drop of the top's Metal1 rails at 1.25 times full-load power, with every bank drawing its own power
+     - ``build/handoff/greta_pb/``
+     - run NNN
+   * - ``greta_pb_ir_vdd_bank_pins.png``, ``greta_pb_ir_vss_bank_pins.png``
+     - The same analysis on TopMetal1, which shows the drop at the banks' supply pins
+     - ``build/handoff/greta_pb/``
+     - run NNN
+   * - ``greta_pb_power_ir.rst``
+     - Table of the standard-cell power at idle, 25% load and full load, and of the worst drop of each rail at each level and of both levels added
+     - ``build/handoff/greta_pb/``
+     - run NNN
+   * - ``SHA256SUMS``
+     - Checksum of every file above
+     - ``build/handoff/``
+     - run NNN
 
-Nothing is routed yet. The flow runs through placement (``make place-greta_bank``, ``make place-greta_pb``), and the bank's own LEF and Liberty, which the top uses to place it, are built by ``make abstract-greta_bank``. Routing, extraction and GDS have no make target yet, so the GDS, the LEF and Liberty of ``greta_pb``, the final netlists and the SPEF do not exist. The top's RTL and SDC files are being written, and its synthesized netlist follows from them.
+The GDS, netlists, SPEF and DEF are the flow's final files, copied under new names. The SPEF of the top holds only the top's own nets, so a flat timing run of ``greta_pb_with_banks.v`` reads the bank's SPEF once for each of ``u_bank0`` to ``u_bank3``. The slow and fast SPEF differ from the typical one only in their capacitance unit, which the extraction scales for each corner.
+
+The abstracts are written by OpenROAD from each level's final database, the LEF and each corner's Liberty in a session of their own (``make abstract-greta_bank`` and ``make abstract-greta_pb``). A Liberty view is a timing model made with ``write_timing_model`` on the extraction of its corner, under view constraints that hold the clocks only, so the chip applies its own drive, derate and uncertainty. Its arcs count from the clock pin and include the clock tree's insertion delay, which is also given as ``max_clock_tree_path`` and ``min_clock_tree_path``. The top's model is built on the banks' models of the same corner, and its arcs through an SRAM rest on the SRAM's Liberty, so they are estimates.
+
+The constraints by mode differ from the sign-off constraints of the repository in one respect. The sign-off constraints count every port budget from the register nearest the mean arrival of the clock tree, which a helper of the sign-off tool finds at run time, and that helper is not delivered. The hand-off SDC of each mode is therefore written by ``write_sdc`` in OpenROAD, one session per mode, after the final database, both corner SPEF files and the mode's constraints have been read as the final stage reads them. Every budget then names that register as its reference pin. On the final databases of runs 014 and 015, for example, the ingress valid reads::
+
+   set_input_delay 4.5000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_enq/dropping[11]$_DFFE_PN0P_/CLK}] [get_ports {in_valid}]
+
+The files need no helper. Read back into OpenSTA with the final netlist of run 015 and its extraction scaled to the slow corner, the functional SDC gives the worst setup slack that sign-off reported for that top in run 016 (-0.34 ns). Because the register is chosen on each build, the SDC is valid only with the netlist and SPEF of the same run. The written reason for each exception is kept in the sign-off constraints, not in the hand-off SDC.
+
+The IR maps and the power table come from the project's own checks: the gate-level power check (``make gatesim-power``) and the IR-drop check (``make ir-map``). The IR-drop check analyses each level at 1.25 times full-load power, the top with each bank drawing the power of the bank's own run, and adds the bank's worst drop to the top's for each rail. ``make handoff`` runs these checks again only when a final view is newer than their results. A check that misses its limit still leaves its figures, and the table shows the miss.
+
+Every view is checked as it is collected, and a view that is missing, empty or does not name its design (``MACRO greta_pb`` in the LEF, ``*DESIGN "greta_pb"`` in the SPEF, ``module greta_pb`` in the netlist, for example) stops ``make handoff`` with a message that names the file. ``make handoff-faults``, which ``make handoff`` runs before it collects the views, shows that these checks stop on a missing SPEF, an empty Liberty file, the bank's netlist given as the top's, and an IR-drop summary that lacks a rail.
 
 Test
 ----
