@@ -110,7 +110,8 @@ def main():
 
     lines = ["Greta-PB power and IR drop", "==========================", "",
              "Standard-cell power of ``greta_pb`` on its final netlists, typical corner, from the gate-level "
-             "workloads. Macros and the total are given beside it.", ""]
+             "workloads. Macros and the total are given beside it. The macros' power, and every IR figure that "
+             "includes it, rests on the SRAMs' Liberty and is an estimate.", ""]
     lines += table(["Load", "Standard cells", "Of full load", "Limit", "Result", "Macros", "Total"], power_rows)
     lines += ["", f"Static IR drop at {scale:g} times full-load power, worst node of each rail against "
               f"{supply:.2f} V. The top's figure is measured from its supply taps, the bank's from its own "
