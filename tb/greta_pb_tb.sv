@@ -157,11 +157,13 @@ module greta_pb_tb;
     logic [511:0] data;
     bit eop;
     longint not_before;
+    bit exact;
   } ingress_t;
 
   typedef struct {
     logic [5:0] queue;
     longint not_before;
+    bit exact;
   } request_t;
 
   ingress_t in_pending[$];
@@ -237,6 +239,7 @@ module greta_pb_tb;
         entry.data = random_data();
         entry.eop = 1'b1;
         entry.not_before = 0;
+        entry.exact = 1'b0;
         return entry;
       end
       frame_left[q] = $urandom_range(max_length, 1);
@@ -246,6 +249,7 @@ module greta_pb_tb;
     entry.data = random_data();
     entry.eop = frame_left[q] == 0;
     entry.not_before = 0;
+    entry.exact = 1'b0;
     return entry;
   endfunction
 
@@ -255,6 +259,7 @@ module greta_pb_tb;
     entry.data = random_data();
     entry.eop = $urandom_range(1);
     entry.not_before = 0;
+    entry.exact = 1'b0;
     return entry;
   endfunction
 
@@ -284,6 +289,7 @@ module greta_pb_tb;
     request_t request;
     request.queue = q;
     request.not_before = 0;
+    request.exact = 1'b0;
     deq_pending.push_back(request);
   endfunction
 
@@ -305,6 +311,7 @@ module greta_pb_tb;
             entry.data = random_data();
             entry.eop = 1'b0;
             entry.not_before = 0;
+            entry.exact = 1'b0;
             port_fifo[p].push_back(entry);
             entry.data = {504'd0, 8'($urandom)};
             entry.eop = 1'b1;
@@ -729,6 +736,7 @@ module greta_pb_tb;
   always @(negedge clk) begin
     longint coming;
     ingress_t entry;
+    request_t taken;
     bit real_request;
     bit was_busy;
 
@@ -752,7 +760,10 @@ module greta_pb_tb;
 
     generate_ingress();
     generate_requests();
-    if (in_pending.size() > 0 && in_pending[0].not_before <= coming) begin
+    // A timed cell is offered one edge early to an ingress that is not ready,
+    // so that a sleeping ingress wakes in time to take it at its own edge
+    if (in_pending.size() > 0 && (in_pending[0].not_before <= coming
+        || in_pending[0].not_before == coming + 1 && in_ready !== 1'b1)) begin
       in_valid = 1'b1;
       in_queue = in_pending[0].queue;
       in_data = in_pending[0].data;
@@ -789,6 +800,9 @@ module greta_pb_tb;
       real_request = deq_accepted && deq_queue < 40 && model.count(deq_queue) > 0;
       if (in_accepted) begin
         entry = in_pending.pop_front();
+        if (entry.exact && entry.not_before != coming)
+          fail($sformatf("cell for queue %0d timed for edge %0d accepted at edge %0d", entry.queue, entry.not_before,
+                         coming));
         if (entry.queue < 40) begin
           last_enq_edge[entry.queue] = coming;
           stat_enq++;
@@ -797,7 +811,10 @@ module greta_pb_tb;
         end
       end
       if (deq_accepted) begin
-        void'(deq_pending.pop_front());
+        taken = deq_pending.pop_front();
+        if (taken.exact && taken.not_before != coming)
+          fail($sformatf("request for queue %0d timed for edge %0d accepted at edge %0d", taken.queue,
+                         taken.not_before, coming));
         last_request_edge = coming;
         last_request_queue = deq_queue;
         if (real_request) stat_deq++;
@@ -890,24 +907,35 @@ module greta_pb_tb;
     value = data[15:0];
   endtask
 
-  task automatic send(int q, bit eop, longint not_before = 0);
+  task automatic send(int q, bit eop, longint not_before = 0, bit exact = 1'b0);
     ingress_t entry;
     entry.queue = q;
     entry.data = random_data();
     entry.eop = eop;
     entry.not_before = not_before;
+    entry.exact = exact;
     in_pending.push_back(entry);
+  endtask
+
+  // A cell or request that the test needs accepted at exactly this edge
+  task automatic send_at(int q, bit eop, longint accept_edge);
+    send(q, eop, accept_edge, 1'b1);
   endtask
 
   task automatic send_frame(int q, int length);
     for (int i = 0; i < length; i++) send(q, i == length - 1);
   endtask
 
-  task automatic request(int q, longint not_before = 0);
+  task automatic request(int q, longint not_before = 0, bit exact = 1'b0);
     request_t entry;
     entry.queue = q;
     entry.not_before = not_before;
+    entry.exact = exact;
     deq_pending.push_back(entry);
+  endtask
+
+  task automatic request_at(int q, longint accept_edge);
+    request(q, accept_edge, 1'b1);
   endtask
 
   task automatic wait_sent();
@@ -1095,8 +1123,8 @@ module greta_pb_tb;
       wait_quiet();
     end
     for (int offset = 1; offset <= 3; offset++) begin
-      send(5 + offset, 1'b1, edge_count + 2);
-      request(5 + offset, edge_count + 2 + offset);
+      send_at(5 + offset, 1'b1, edge_count + 2);
+      request_at(5 + offset, edge_count + 2 + offset);
       wait_quiet();
     end
 
@@ -1141,8 +1169,8 @@ module greta_pb_tb;
         send(q, offset[0]);
         wait_quiet();
         base = edge_count + 4;
-        send(q, !offset[0], base);
-        request(q, base + offset);
+        send_at(q, !offset[0], base);
+        request_at(q, base + offset);
         wait_sent();
         if (model.fifo[q].size() == 1 && last_enq_edge[q] - base == 0) covered[offset + 3] = 1'b1;
         request(q, edge_count + 2);
@@ -1157,8 +1185,8 @@ module greta_pb_tb;
       q = 30 + offset;
       send(q, 1'b0);
       wait_quiet();
-      send(q, 1'b1, edge_count + 3);
-      request(q, edge_count + 3 + offset);
+      send_at(q, 1'b1, edge_count + 3);
+      request_at(q, edge_count + 3 + offset);
       request(q);
       wait_quiet();
     end
@@ -1171,8 +1199,8 @@ module greta_pb_tb;
       longint base;
       cycles(30);
       base = edge_count + 4;
-      request(1, base);
-      send(2, 1'b1, base + 3 + offset);
+      request_at(1, base);
+      send_at(2, 1'b1, base + 3 + offset);
       send(2, 1'b1);
       wait_quiet();
     end
@@ -1180,11 +1208,11 @@ module greta_pb_tb;
     check_register(REG_STATUS);
 
     phase("enqueue and dequeue of one queue at one edge, empty and nonempty");
-    send(12, 1'b1, edge_count + 3);
-    request(12, edge_count + 3);
+    send_at(12, 1'b1, edge_count + 3);
+    request_at(12, edge_count + 3);
     wait_quiet();
-    send(12, 1'b0, edge_count + 3);
-    request(12, edge_count + 3);
+    send_at(12, 1'b0, edge_count + 3);
+    request_at(12, edge_count + 3);
     wait_quiet();
     check_queue_count(12);
     drain();
@@ -1199,8 +1227,8 @@ module greta_pb_tb;
     axi_write(REG_INJ_NP, 32'h8000_0003);
     begin
       longint base = edge_count + 4;
-      send(12, 1'b1, base);
-      request(12, base);
+      send_at(12, 1'b1, base);
+      request_at(12, base);
       for (int i = 0; i < 8; i++) send(13 + i, 1'b1);
     end
     wait_quiet();
@@ -1371,8 +1399,8 @@ module greta_pb_tb;
     wait_quiet();
     model.race_open();
     if (edge_count > base + offset) fail("walk_chase_race: setup ran past the dequeues");
-    request(20, base + offset);
-    request(20, base + offset + 2);
+    request_at(20, base + offset);
+    request_at(20, base + offset + 2);
     wait_quiet();
     cycles(40);
     read_counter(CNT_NP_PARITY, parity);
@@ -1491,8 +1519,8 @@ module greta_pb_tb;
         send(q, fresh[0]);
         wait_quiet();
         base = edge_count + 4;
-        request(q, base);
-        send(q, 1'b0, base + offset);
+        request_at(q, base);
+        send_at(q, 1'b0, base + offset);
         wait_sent();
         send(q, 1'b1);
         send_frame(q, 2);
@@ -2132,8 +2160,8 @@ module greta_pb_tb;
     read_counter(CNT_AUDIT_PASS, first_pass);
     base = edge_count + 4;
     for (int i = 0; i < edges / 2; i++) begin
-      request(q, base + 2 * i);
-      send(q, i % 3 == 1, base + 2 * i);
+      request_at(q, base + 2 * i);
+      send_at(q, i % 3 == 1, base + 2 * i);
     end
     cycles(edges - 100);
     read_counter(CNT_AUDIT_PASS, last_pass);
@@ -2195,10 +2223,10 @@ module greta_pb_tb;
       base += 624 + trial;
       if (base < edge_count + 2) fail("audit_idle_flush: setup ran past the burst");
       for (int i = 0; i < 12; i++) begin
-        request(i % 4, base + i);
-        send(38, 1'b0, base + i);
+        request_at(i % 4, base + i);
+        send_at(38, 1'b0, base + i);
       end
-      for (int i = 0; i < 10; i++) send(4 + i, 1'b1, base + 12 + 3 * i);
+      for (int i = 0; i < 10; i++) send_at(4 + i, 1'b1, base + 12 + 3 * i);
       wait_sent();
       read_counter(CNT_AUDIT_PASS, first_pass);
       cycles(2400);
