@@ -23,12 +23,16 @@ model:
 # Sign-off from a clean checkout: both levels to GDS, the command at each
 # level, then the project's own checks, the gate-level ones first because
 # the IR maps read their activity. Every part runs even when an earlier
-# one fails, and the target fails if any did.
+# one fails, and the target fails if any did. The command runs on a fixed
+# number of cores, so that a run repeats, and records its figures in
+# runs/signoff.csv.
+SIGNOFF_CORES ?= 4
+
 signoff:
 	@status=0; \
 	$(MAKE) final-greta_bank abstract-greta_bank final-greta_pb || status=1; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --record --out build/signoff/$$level || status=1; \
 	done; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
