@@ -15,10 +15,11 @@ gatesim_netlists = $(foreach file,$(GATESIM_NETLISTS_$(1)),--netlist $(file))
 
 # The IR-drop analysis reads the activity that gatesim-power leaves, so this
 # file must be included ahead of the layout checks
-OWN_CHECKS += gatesim gatesim-faults gatesim-faults-bench
+OWN_CHECKS += gatesim gatesim-faults gatesim-faults-bench gatesim-faults-bist
 
 GATESIM_CHECKS := gatesim-scan-greta_bank gatesim-scan-greta_pb gatesim-four-state-greta_bank \
-  gatesim-four-state-greta_pb gatesim-latency gatesim-enables gatesim-power
+  gatesim-four-state-greta_pb gatesim-latency gatesim-enables gatesim-bist-greta_bank gatesim-bist-greta_pb \
+  gatesim-power
 
 # Every check runs, and reports, even when one before it fails
 gatesim:
@@ -58,6 +59,19 @@ gatesim-power:
 	$(call GATESIM_BENCH,power) --top greta_pb --sdc constraints/greta_pb.sdc \
 	  --spef $(GATESIM_SPEF_greta_pb) $(foreach bank,$(GATESIM_BANKS),--block-spef $(bank)=$(GATESIM_SPEF_greta_bank)) \
 	  --activity-dir $(GATESIM)
+
+# Memory test of each level's bench on its final netlist, clean and then with
+# a stuck bit planted in one SRAM of each kind. A top plant names the
+# BIST_RESULT that it must give, a bank plant the bist_fail.
+GATESIM_PLANTS_greta_pb ?= u_bank2.u_mem1/u_macro:613:41:1:0x04 u_bank1.u_mem2/u_macro:77:5:0:0x02 \
+  u_nptr/u_macro:500:17:1:0x10 u_qtab/u_macro:200:3:0:0x20
+GATESIM_PLANTS_greta_bank ?= u_mem0/u_macro:5:0:0:1 u_mem2/u_macro:77:5:1:1
+GATESIM_BIST_BUILD_greta_pb = $(GATESIM)/bench
+GATESIM_BIST_BUILD_greta_bank = $(GATESIM)/bank_bench
+
+gatesim-bist-%:
+	python3 $(GATESIM_SCRIPTS)/bist.py $* $(call gatesim_netlists,$*) --build $(GATESIM_BIST_BUILD_$*) \
+	  $(foreach plant,$(GATESIM_PLANTS_$*),--plant $(plant)) --out $(GATESIM)/bist_$* --key gatesim_bist_$*
 
 # Each bad input must make its check fail with the expected message
 define gatesim_expect_failure
@@ -116,3 +130,13 @@ gatesim-power-breakdown:
 	  --sdc constraints/greta_pb.sdc --spef $(GATESIM_POWER)/merged_idle.spef $(GATESIM_BREAKDOWN_SAIF) \
 	  --scope $(GATESIM_BREAKDOWN_SCOPE) --reference $(GATESIM_POWER)/power.json \
 	  --out $(GATESIM_BREAKDOWN_OUT) --report $(GATESIM_BREAKDOWN_REPORT)
+
+# A plant in bank 1 that the check is told to expect in bank 2. It runs on the
+# memory test's own build of the bench.
+.PHONY: gatesim-faults-bist
+
+gatesim-faults-bist:
+	$(call gatesim_expect_failure,bist_plant_wrong_bank,python3 $(GATESIM_SCRIPTS)/bist.py greta_pb \
+	  $(call gatesim_netlists,greta_pb) --build $(GATESIM)/bench --plants-only \
+	  --plant-file tests/cases/bist_plant_wrong_bank.plant \
+	  --out $(GATESIM)/faults/bist_plant_wrong_bank,BIST_RESULT 0x02. expected 0x04)

@@ -32,6 +32,9 @@ def pending(key, reason):
         return
     command = [sys.executable, str(ROOT / "scripts" / "pending.py")]
     command += ["set", key, reason] if reason else ["clear", key]
+    # Runs on copies of the views keep their rows in a file of their own
+    if os.environ.get("GATESIM_PENDING"):
+        command += ["--file", os.environ["GATESIM_PENDING"]]
     subprocess.run(command, cwd=ROOT, check=True)
 
 
