@@ -17,9 +17,10 @@ gatesim_netlists = $(foreach file,$(GATESIM_NETLISTS_$(1)),--netlist $(file))
 # file must be included ahead of the layout checks
 OWN_CHECKS += gatesim gatesim-faults gatesim-faults-bench gatesim-faults-bist
 
+# The breakdown and the table read what gatesim-power leaves, so they follow it
 GATESIM_CHECKS := gatesim-scan-greta_bank gatesim-scan-greta_pb gatesim-four-state-greta_bank \
   gatesim-four-state-greta_pb gatesim-latency gatesim-enables gatesim-bist-greta_bank gatesim-bist-greta_pb \
-  gatesim-power
+  gatesim-power gatesim-power-breakdown gatesim-power-table
 
 # Every check runs, and reports, even when one before it fails
 gatesim:
@@ -101,6 +102,9 @@ gatesim-faults:
 	$(call gatesim_expect_failure,four_state_unknown_flag,python3 $(GATESIM_SCRIPTS)/four_state.py --top greta_bank \
 	  --netlist $(GATESIM_FAULT_NETLIST) --edit tests/cases/four_state_unknown_flag.edit \
 	  --out $(GATESIM)/faults/four_state_unknown_flag,out_uncorrectable from cycle)
+	$(call gatesim_expect_failure,power_table_without_breakdown,python3 $(GATESIM_SCRIPTS)/power_table.py \
+	  --power $(GATESIM_POWER) --breakdown $(GATESIM)/faults/no_breakdown.json \
+	  --text $(GATESIM)/faults/power_table.txt --csv $(GATESIM)/faults/power_table.csv,is missing or empty)
 
 # Bad inputs of the bench checks, each on a build of the bench of its own
 gatesim-faults-bench:
@@ -130,6 +134,15 @@ gatesim-power-breakdown:
 	  --sdc constraints/greta_pb.sdc --spef $(GATESIM_POWER)/merged_idle.spef $(GATESIM_BREAKDOWN_SAIF) \
 	  --scope $(GATESIM_BREAKDOWN_SCOPE) --reference $(GATESIM_POWER)/power.json \
 	  --out $(GATESIM_BREAKDOWN_OUT) --report $(GATESIM_BREAKDOWN_REPORT)
+
+# Standard-cell power by unit and by level with the SRAMs' estimate beside it,
+# from what gatesim-power and gatesim-power-breakdown left
+.PHONY: gatesim-power-table
+
+gatesim-power-table:
+	python3 $(GATESIM_SCRIPTS)/power_table.py --power $(GATESIM_POWER) \
+	  --breakdown $(basename $(GATESIM_BREAKDOWN_REPORT)).json --text $(GATESIM_POWER)/table.txt \
+	  --csv $(GATESIM_POWER)/table.csv
 
 # A plant in bank 1 that the check is told to expect in bank 2. It runs on the
 # memory test's own build of the bench.

@@ -6,6 +6,7 @@ source flow/lib/kit.tcl
 set top $::env(TOP)
 set macros $::env(MACROS)
 
+puts "liberty [cell_lib typ]"
 read_liberty [cell_lib typ]
 foreach macro $macros {
   read_liberty [sram_lib $macro typ]

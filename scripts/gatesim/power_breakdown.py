@@ -638,6 +638,21 @@ def report(args, figures, energy, samples, trees, loads):
     return "\n".join(lines) + "\n"
 
 
+def figures_json(args, figures):
+    """The report's unit and section figures in W, for the power table."""
+    units = {}
+    sections = []
+    for (level, unit) in sorted({key for load in LOADS for key in figures[load]["units"]}):
+        units.setdefault(level, {})[unit] = [figures[load]["units"].get((level, unit), 0.0) for load in LOADS]
+    keys = sorted({key for load in LOADS for key in figures[load]["sections"]})
+    for domain, level, section in keys:
+        sections.append({"domain": domain, "level": level, "section": section,
+                         "watts": [figures[load]["sections"].get((domain, level, section), 0.0) for load in LOADS]})
+    return {"loads": LOADS, "netlists": args.netlist, "spef": args.spef, "saif": args.saif, "units": units,
+            "sections": sections, "standard_cells": [figures[load]["instances"] for load in LOADS],
+            "session": str(pathlib.Path(args.out) / "session.log")}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", default="greta_pb")
@@ -660,6 +675,7 @@ def main():
         text = report(args, figures, energy, samples, trees, loads)
         pathlib.Path(args.report).parent.mkdir(parents=True, exist_ok=True)
         pathlib.Path(args.report).write_text(text)
+        pathlib.Path(args.report).with_suffix(".json").write_text(json.dumps(figures_json(args, figures), indent=1) + "\n")
         print(text)
         if problems:
             raise common.CheckFailed("power breakdown: " + "; ".join(problems))

@@ -182,6 +182,10 @@ def power(args, binary):
         raise common.CheckFailed("can't run: full-load power is zero")
     idle = results["idle"]["standard_cells_w"] / full
     quarter = results["quarter"]["standard_cells_w"] / full
+    results["views"] = {"spef": str(args.spef),
+                        "block_spef": dict(entry.split("=", 1) for entry in args.block_spef or []),
+                        "netlists": [str(path) for path in args.netlist], "scope": args.top,
+                        "instance": args.instance, "window_ns": [start_ps / 1000, end_ps / 1000]}
     (out / "power.json").write_text(json.dumps(results, indent=1) + "\n")
     report = ["load      standard cells   of full load   limit"]
     for name, limit in (("idle", IDLE_LIMIT), ("quarter", QUARTER_LIMIT), ("full", None)):
