@@ -4,7 +4,7 @@ Greta-PB checks
 Gate-level checks
 -----------------
 
-Five checks of our own simulate the final netlists beside the sign-off command: a scan shift through every chain, a four-state simulation after reset, and three runs of the top testbench that measure the dequeue latency, the data macro enables and the standard-cell power. They read ``build/LEVEL/6_final.v`` and ``6_final.spef`` (nominal extraction), and the top's netlist is linked with the bank's own, which defines ``greta_bank``. ``make gatesim`` (in ``scripts/gatesim.mk``) runs all of them. Each check exits non-zero when it misses or can't run, and then keeps a row in ``signoff/pending`` under its key, with its figure. The row is cleared when the check passes. Reports and logs are written under ``build/checks/gatesim/``.
+Our own checks simulate the final netlists beside the sign-off command: a scan shift through every chain, a four-state simulation after reset, the memory test of each level's testbench with and without a planted fault, and three runs of the top testbench that measure the dequeue latency, the data macro enables and the standard-cell power. Two scripts then break the power down and put it in one table with the SRAMs' estimate. They read ``build/LEVEL/6_final.v`` and ``6_final.spef`` (nominal extraction), and the top's netlist is linked with the bank's own, which defines ``greta_bank``. ``make gatesim`` (in ``scripts/gatesim.mk``) runs all of them. Each check exits non-zero when it misses or can't run, and then keeps a row in ``signoff/pending`` under its key, with its figure. The row is cleared when the check passes. Reports and logs are written under ``build/checks/gatesim/``.
 
 .. list-table::
    :header-rows: 1
@@ -30,10 +30,22 @@ Five checks of our own simulate the final netlists beside the sign-off command: 
      - ``gatesim-enables``
      - ``gatesim_enables``
      - a data macro enabled in more or fewer cycles than the bench's accesses to it, or in BIST
+   * - Memory test
+     - ``gatesim-bist-LEVEL``
+     - ``gatesim_bist_LEVEL``
+     - a failing clean run, a test that does not reach every SRAM, or a planted stuck bit that is not reported exactly as listed
    * - Standard-cell power
      - ``gatesim-power``
      - ``gatesim_power``
      - idle over 15% or 25% load over 45% of full load, or an activity file that doesn't match the netlist
+   * - Power breakdown
+     - ``gatesim-power-breakdown``
+     -
+     - units or sections that don't add up to the power check's total, or a clock-tree cell that can't be placed in a section
+   * - Power table
+     - ``gatesim-power-table``
+     -
+     - a missing or mismatched input: the power check's report, logs or activity, the breakdown, or an SRAM Liberty
 
 The cells are modelled from the typical Liberty by ``scripts/gatesim/cell_models.py``, one zero-delay module per cell, with flops and latches that update with non-blocking assignments. The IHP models can't serve here, because their functions run through the delayed copies of their timing checks, and Icarus loses data behind a clock tree with them. The generated models give X on a flop whose reset or clock is unknown, so they are pessimistic enough for the four-state check. The SRAMs use the kit's functional models.
 
@@ -77,6 +89,51 @@ The latency check runs ``+test=latency`` and takes the testbench's ``FIGURE deq_
 
 The enable check runs the full-load workload (``+test=workload``). Every accepted cell is written once into each data macro and every beat is read once from each, so each macro must be enabled in exactly as many cycles as cells plus beats, with reads equal to beats and writes equal to cells. The counts cover the whole run, including the drain at its end.
 
+Memory test
+~~~~~~~~~~~
+
+``bist.py`` runs the memory test of each level's own testbench on its final netlist. At the top this is ``+test=bist`` of the top testbench on the top's netlist with the bank's linked, in the same Verilator build as the other top runs. In the bank it is ``+test=bist`` of ``tb/greta_bank_tb.sv`` on the bank's netlist alone. The bank testbench expects ``scan_out`` at 0 outside shift, as the RTL ties it before stitching, while on the netlist each pin carries the last flop of its chain. The bank's build therefore reads a run-time copy of the netlist in which the ``assign scan_out[N]`` lines drive 0. The chains themselves are judged by the scan check.
+
+A monitor bound into each testbench counts the cycles in which each SRAM has its BIST port enabled, and every SRAM must have at least two cycles a word, which any march needs. At the top it also records every AXI read of ``STATUS``, ``IRQ_STATUS`` and ``BIST_RESULT``, with ``irq`` at the handshake. The first read of ``STATUS`` with ``BIST_DONE`` set and ``BIST_BUSY`` clear marks the end of the first test, and the next read of ``BIST_RESULT`` is its result. In the bank the result is ``bist_fail`` at the first rise of ``bist_done``.
+
+The clean run must pass the testbench with ``BIST_RESULT`` 0 and ``STATUS.BIST_FAIL`` clear, and at the top ``irq`` must be high with ``IRQ_STATUS.BIST`` set, which the testbench enables.
+
+For the planted runs the SRAM models are the kit's, with each behavioural core replaced by a run-time copy that can hold one stuck bit. Plusargs choose the bit, with the instance named below the testbench's ``dut``:
+
+.. code-block:: text
+
+   +sram_fault=u_bank2.u_mem1/u_macro +sram_fault_word=613 +sram_fault_bit=41 +sram_fault_value=1
+
+The core that matches prints the plant, and a run in which not exactly one core does so fails. The bit is written again at every falling clock edge while the SRAM's BIST port is selected, so every write of the march leaves it stuck and the next read finds it. We hold it only then, because the testbench checks the traffic before and after the test against its model, and a stuck bit in the next-pointer memory would cut queues and end the run before the test starts. A planted run stops at the first result (``+stop_after_test``) and must report exactly its SRAM. The plants are listed in ``scripts/gatesim.mk`` as ``GATESIM_PLANTS_LEVEL``, one ``INSTANCE:WORD:BIT:VALUE:EXPECTED`` each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Level
+     - Planted bit
+     - Expected
+   * - top
+     - ``u_bank2.u_mem1/u_macro`` (1024x64) word 613 bit 41 stuck at 1
+     - ``BIST_RESULT`` 0x04, ``BIST_FAIL`` set, ``irq`` high
+   * - top
+     - ``u_bank1.u_mem2/u_macro`` (1024x16) word 77 bit 5 stuck at 0
+     - ``BIST_RESULT`` 0x02, the same
+   * - top
+     - ``u_nptr/u_macro`` (two-port 1024x32) word 500 bit 17 stuck at 1
+     - ``BIST_RESULT`` 0x10, the same
+   * - top
+     - ``u_qtab/u_macro`` (two-port 256x32) word 200 bit 3 stuck at 0
+     - ``BIST_RESULT`` 0x20, the same
+   * - bank
+     - ``u_mem0/u_macro`` (1024x64) word 5 bit 0 stuck at 0
+     - ``bist_fail`` 1
+   * - bank
+     - ``u_mem2/u_macro`` (1024x16) word 77 bit 5 stuck at 1
+     - ``bist_fail`` 1
+
+``BIST_RESULT`` has one bit per bank, so a fault in a bank's 1024x16 SRAM reads the same as one in either 1024x64 SRAM. Which SRAM of a bank failed can't be told from the registers or from the bank's pins.
+
 Power
 ~~~~~
 
@@ -85,6 +142,15 @@ The power check runs the workload at full load, at 25% (``+load=25``) and idle (
 ``power.tcl`` then reads the netlists, the typical Liberty of the cells and SRAMs, the top's functional SDC, the top's SPEF and the bank's SPEF at each of ``u_bank0`` to ``u_bank3``, and the SAIF file, and runs ``report_power``. Standard-cell power is the sum of the Sequential, Combinational and Clock groups, without the SRAMs' Macro group. A SPEF line or SAIF pin that matches nothing in the netlist stops the check.
 
 The full-load files stay in ``build/checks/gatesim/`` for the IR-drop analysis: ``greta_pb_full.saif`` with the top at its root (``greta_pb``), and ``greta_bank_full.saif`` with ``u_bank0`` at its root as ``greta_bank``.
+
+Power table
+~~~~~~~~~~~
+
+``power_table.py`` puts the power check's totals, the breakdown's units and clock-network sections and an estimate of the SRAMs' power into one table, ``power/table.txt`` with ``power/table.csv`` beside it. The rows are by level (top logic, each bank), by unit (each top unit with its glue and clock tree, and each bank's units) and by clock-network section. Each row carries the cell corner that the sta sessions read, the RC corner of the parasitics (nominal for ``6_final.spef``, slow or fast for the flow's scaled copies) and the workload window of each run, from its ``FIGURE load_start_ns`` and ``load_end_ns``. The CSV has one line per row and workload.
+
+The SRAM figures are estimates. The monitor of the top testbench counts the rising edges at each SRAM port's clock inside the window, by the state of the port's ``MEN``, ``WEN`` and ``REN``. Each count is multiplied by the clock pin's ``internal_power`` for that state in the SRAM's Liberty at the same corner, and the SRAM's leakage is added. Address and data pin energy is left out. At the typical corner a 1024x64 write costs 110.9 pJ and a read 91.8 pJ, so at full load (38.25 M writes and as many reads a second) each 1024x64 SRAM draws about 7.8 mW.
+
+The table fails when an input is missing or comes from another run: a ``power.json`` without its views, a workload log without its window or SRAM counts, a breakdown whose netlists or activity files are not the power check's, sessions at different corners, or levels that don't add up to the power check's total within 0.1%.
 
 Bad inputs
 ~~~~~~~~~~
@@ -116,6 +182,12 @@ Bad inputs
    * - ``power_gates_open``
      - ``GATE`` of the bank's root gate and of its six pipeline register gates tied high, which keeps the function (``tests/cases/power_gates_open.edit``)
      - ``idle at``
+   * - ``bist_plant_wrong_bank``
+     - a stuck bit in bank 1's ``u_mem0`` that the check is told to expect in bank 2 (``tests/cases/bist_plant_wrong_bank.plant``), run by ``make gatesim-faults-bist`` on the memory test's build of the top testbench
+     - ``BIST_RESULT 0x02, expected 0x04``
+   * - ``power_table_without_breakdown``
+     - the power table given a breakdown file that does not exist, in ``make gatesim-faults``
+     - ``is missing or empty``
 
 Runs so far
 ~~~~~~~~~~~
@@ -156,6 +228,63 @@ We also read the whole block's activity from the same three runs into OpenROAD b
 The bank's full-load activity of this run is in ``build/checks/gatesim/greta_bank_full.saif``. The top's file is written only by a run on the top's final netlist.
 
 Every bad input failed with its message. The four of ``make gatesim-faults`` ran on the final bank of run 014. The enable and power cases ran by hand on the placed top of run 011 with that bank, the power case at ``u_bank0``: ``u_mem0`` was enabled in 13,379 cycles for 9,944 accesses in each bank, and with the gates open the bank drew 42.9% of full load at idle and 58.1% at 25% load.
+
+Memory test and power table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The memory test, its bad input and the power table were run with ``make -f scripts/gatesim.mk`` on copies of the final netlists and SPEF of runs 014 (bank) and 015 (top), with the top testbench of commit ``cded18f``, ``GATESIM`` pointing at the copies' folder and the pending rows written to a file of their own (``GATESIM_PENDING``). The top's netlist is older than the RTL of that commit, so the trunk gate and ingress sleep are not in it. The top testbench took 10.5 minutes to build, and each memory test run about 24 s (a planted run about 12 s).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Result
+   * - ``gatesim-bist-greta_pb``
+     - clean run passes (memory test 10,306 cycles, ``BIST_RESULT`` 0, ``irq`` high), all 14 SRAMs tested for at least 2,560 cycles. The four plants give ``BIST_RESULT`` 0x04, 0x02, 0x10 and 0x20 with ``BIST_FAIL`` set and ``irq`` high, as listed. Pass
+   * - ``gatesim-bist-greta_bank``
+     - clean run passes (marches of 10,246 cycles, ``bist_fail`` 0, and 1 in test mode as the testbench expects), the three SRAMs tested for 32,018 cycles. Both plants give ``bist_fail`` 1. Pass
+   * - ``gatesim-faults-bist``
+     - ``bist_plant_wrong_bank`` reports ``BIST_RESULT`` 0x02 against the expected 0x04. Detected
+   * - ``gatesim-power``
+     - idle 23.09 mW (24.2% of full load), 25% load 42.88 mW (44.9%), full load 95.47 mW. Fail on idle, as in run 016
+   * - ``gatesim-power-breakdown``
+     - every unit and section adds up, idle within 0.0043% of the power check. Pass
+   * - ``gatesim-power-table``
+     - written, with the figures below. The window is 10,276 to 130,276 ns in every run
+   * - ``power_table_without_breakdown``
+     - run by hand with the command of ``gatesim-faults``. Detected
+
+The power table's rows by level, in mW, at typ_1p20V_25C with nominal RC:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level
+     - Idle
+     - 25% load
+     - Full load
+   * - top logic (standard cells)
+     - 16.00
+     - 17.93
+     - 24.50
+   * - each bank (standard cells)
+     - 1.77
+     - 6.20 to 6.25
+     - 17.71 to 17.78
+   * - standard cells, all
+     - 23.09
+     - 42.88
+     - 95.47
+   * - SRAMs, estimate
+     - 1.59
+     - 21.46
+     - 78.45
+
+Of the SRAMs' full-load estimate, the eight 1024x64 SRAMs draw 62.05 mW (7.76 mW each, for 4,590 reads and 4,591 writes each in the window) and the four 1024x16 SRAMs 9.09 mW. At idle the queue table draws 1.58 mW, because the auditor reads and writes it 6,475 times in the window while no traffic runs.
+
+The bank's memory test could not run on its netlist as the testbench stands, because the testbench requires ``scan_out`` at 0 and fails within the first 40 cycles on the stitched chain ends. The copy with the ports tied is what we ran instead.
 
 Layout checks
 -------------
