@@ -607,6 +607,19 @@ module greta_pb_tb;
   int core_reset_axi_edges = 0;
   bit fall_before_axi_edge = 1'b0;
   bit ready_check_due = 1'b0;
+
+  // Ingress wake. wake_edge is the latest edge that restarts the count of
+  // eight idle edges (in_valid high, the core in reset or a memory test),
+  // and the ready ring keeps in_ready and in_valid of the last 64 edges.
+  longint wake_edge = 0;
+  bit ready_ring[64];
+  bit valid_ring[64];
+  longint first_offer_edge = 0;
+  longint accept_edges[$];
+  longint ready_rise_edge = 0;
+  bit valid_before_rise = 1'b0;
+  bit bist_ready_due = 1'b0;
+  longint bist_end_edge = 0;
   beat_t held_beat;
   int bist_state = 0;
   longint bist_start_edge = 0;
@@ -682,11 +695,25 @@ module greta_pb_tb;
 
     if (in_ready === 1'b1 && model.held() >= CELLS && !model.free_open)
       fail("in_ready high with every cell held");
-    if (ready_check_due && coming >= rst_release_edge + 8) begin
+    if (ready_check_due && in_ready === 1'b1) begin
       ready_check_due = 1'b0;
-      if (!bist_window && model.held() < CELLS - 16 && in_ready !== 1'b1)
+      ready_rise_edge = coming;
+    end else if (ready_check_due && coming >= rst_release_edge + 8) begin
+      ready_check_due = 1'b0;
+      if (!bist_window && model.held() < CELLS - 16)
         fail("in_ready still low 8 cycles after rst_n was released");
     end
+    if (bist_ready_due && in_ready === 1'b1) begin
+      bist_ready_due = 1'b0;
+      ready_rise_edge = coming;
+    end else if (bist_ready_due && coming >= bist_end_edge + 8) begin
+      bist_ready_due = 1'b0;
+      fail("in_ready still low 8 cycles after the memory test ended");
+    end
+
+    if (in_ready === 1'b1 && coming > wake_edge + 8)
+      fail($sformatf("in_ready high after %0d edges without in_valid", coming - wake_edge - 1));
+    ready_ring[coming % 64] = in_ready === 1'b1;
     if (in_ready !== 1'b1) in_ready_low_cycles++;
   endfunction
 
@@ -724,6 +751,9 @@ module greta_pb_tb;
         if (deq_ready === 1'b1) begin
           bist_state = 0;
           bist_cycles = coming - bist_stop_edge;
+          bist_end_edge = coming;
+          bist_ready_due = 1'b1;
+          valid_before_rise = 1'b0;
           model.bist_end();
           for (int q = 0; q < 40; q++) model.queue_settle[q] = coming + 3;
         end else if (in_ready === 1'b1)
@@ -770,6 +800,10 @@ module greta_pb_tb;
       in_eop = in_pending[0].eop;
     end else
       in_valid = 1'b0;
+    if (in_valid && !valid_ring[(coming - 1) % 64]) first_offer_edge = coming;
+    valid_ring[coming % 64] = in_valid;
+    if (in_valid && (ready_check_due || bist_ready_due)) valid_before_rise = 1'b1;
+    if (in_valid || !rst_n || bist_state != 0 || bist_ready_due) wake_edge = coming;
     if (deq_pending.size() > 0 && deq_pending[0].not_before <= coming) begin
       deq_valid = 1'b1;
       deq_queue = deq_pending[0].queue;
@@ -794,12 +828,18 @@ module greta_pb_tb;
         rst_seen_low = 1'b0;
         rst_release_edge = coming;
         ready_check_due = 1'b1;
+        valid_before_rise = 1'b0;
+        // The release reaches the core two or three edges later, and the
+        // count stays full until then
+        wake_edge = coming + 2;
       end
       in_accepted = in_valid && in_ready === 1'b1;
       deq_accepted = deq_valid && deq_ready === 1'b1;
       real_request = deq_accepted && deq_queue < 40 && model.count(deq_queue) > 0;
       if (in_accepted) begin
         entry = in_pending.pop_front();
+        accept_edges.push_back(coming);
+        if (accept_edges.size() > 64) void'(accept_edges.pop_front());
         if (entry.exact && entry.not_before != coming)
           fail($sformatf("cell for queue %0d timed for edge %0d accepted at edge %0d", entry.queue, entry.not_before,
                          coming));
@@ -1113,6 +1153,62 @@ module greta_pb_tb;
     check_registers();
   endtask
 
+  task automatic wait_edge(longint target);
+    while (edge_count < target) @(posedge clk);
+  endtask
+
+  // Checks the edge that took the last cell and in_ready around it
+  task automatic expect_accept(string what, longint offered, int wait_edges);
+    longint taken = accept_edges[$];
+    if (taken != offered + wait_edges)
+      fail($sformatf("%s: cell offered at edge %0d accepted at edge %0d, expected %0d", what, offered, taken,
+                     offered + wait_edges));
+    if (wait_edges > 0 && (ready_ring[offered % 64] || !ready_ring[(offered + 1) % 64]))
+      fail($sformatf("%s: in_ready %0d at the first edge of the cell and %0d at the next, expected 0 and 1", what,
+                     ready_ring[offered % 64], ready_ring[(offered + 1) % 64]));
+  endtask
+
+  task automatic ingress_sleep();
+    longint last;
+
+    wait_quiet();
+    @(posedge clk);
+    if (ready_ring[edge_count % 64]) fail("ingress_sleep: in_ready high on an idle buffer");
+    send(30, 1'b0);
+    wait_sent();
+    expect_accept("first cell after the sleep", first_offer_edge, 1);
+
+    // A run after the wake is taken at every edge
+    last = accept_edges[$];
+    for (int i = 0; i < 15; i++) send(30, i == 14);
+    wait_sent();
+    for (int i = 1; i <= 15; i++) begin
+      longint taken = accept_edges[accept_edges.size() - 16 + i];
+      if (taken != last + i)
+        fail($sformatf("ingress_sleep: cell %0d of the run accepted at edge %0d, expected %0d", i, taken, last + i));
+    end
+
+    // Seven idle edges, then eight
+    last = accept_edges[$];
+    wait_edge(last + 7);
+    send(31, 1'b1);
+    wait_sent();
+    expect_accept("cell after seven idle edges", last + 8, 0);
+    last = accept_edges[$];
+    wait_edge(last + 8);
+    send(31, 1'b1);
+    wait_sent();
+    expect_accept("cell after eight idle edges", last + 9, 1);
+
+    // Requests long after the last enqueue, with the bank trunk stopped
+    cycles(300);
+    request(30);
+    cycles(300);
+    request(31);
+    request(30);
+    wait_quiet();
+  endtask
+
   task automatic test_latency();
     phase("a cell in memory, one still in the write buffer, one just accepted");
     for (int q = 0; q < 40; q++) begin
@@ -1127,6 +1223,9 @@ module greta_pb_tb;
       request_at(5 + offset, edge_count + 2 + offset);
       wait_quiet();
     end
+
+    phase("ingress_sleep: in_ready after seven and eight idle edges, the wake, a run of cells, requests after 300 idle cycles");
+    ingress_sleep();
 
     phase("back-to-back requests for different queues");
     for (int q = 0; q < 16; q++) send(q, 1'b1);
@@ -1507,6 +1606,40 @@ module greta_pb_tb;
     send_frame(q, 2);
     wait_quiet();
     check_registers();
+
+    // The arm and its pulse to the banks come while the bank trunk is stopped
+    phase("inject_asleep: INJ_DATA and INJ_NP armed on an idle buffer with the ingress asleep");
+    drain();
+    for (int trial = 0; trial < 3; trial++) begin
+      q = 27 + trial;
+      cycles(40);
+      if (ready_ring[edge_count % 64]) fail("inject_asleep: in_ready high on an idle buffer");
+      case (trial)
+        0: inject_data(4'hF, 2 * 9, 2 * 30, 1'b1, 1'b1);
+        1: inject_data(4'h4, 2 * 50 + 1, 0, 1'b1, 1'b0);
+        default: begin
+          send(q, 1'b0);
+          wait_quiet();
+          cycles(40);
+          axi_write(REG_INJ_NP, 32'h8000_0002);
+        end
+      endcase
+      cycles(40);
+      if (ready_ring[edge_count % 64]) fail("inject_asleep: in_ready high after the arm");
+      send(q, 1'b1);
+      wait_sent();
+      expect_accept("inject_asleep", first_offer_edge, 1);
+      cycles(40);
+      check_register(REG_INJ_DATA);
+      check_register(REG_INJ_NP);
+      request(q);
+      if (trial == 2) request(q, edge_count + 40);
+      wait_quiet();
+      check_queue_count(q);
+      send_frame(q, 2);
+      wait_quiet();
+      check_registers();
+    end
 
     phase("cut_pipeline: a cell of the cut frame, or the first of a new frame, accepted around the cut");
     for (int offset = 0; offset <= 4; offset++)
@@ -1913,6 +2046,21 @@ module greta_pb_tb;
     cycles(12);
     check_registers();
     drain();
+
+    phase("in_ready after a core reset with no cell offered, and the sleep after it");
+    cycles(40);
+    core_reset(16);
+    cycles(20);
+    if (ready_check_due || valid_before_rise || ready_rise_edge > rst_release_edge + 8)
+      fail($sformatf("in_ready rose at edge %0d after rst_n was released at edge %0d, in_valid seen %0d",
+                     ready_rise_edge, rst_release_edge, valid_before_rise));
+    $display("rst_n released at edge %0d, in_ready rose at edge %0d", rst_release_edge, ready_rise_edge);
+    if (ready_ring[edge_count % 64]) fail("in_ready high 20 cycles after a core reset with no cell offered");
+    send(8, 1'b1);
+    wait_sent();
+    expect_accept("first cell after a core reset", first_offer_edge, 1);
+    request(8);
+    wait_quiet();
   endtask
 
   task automatic run_bist();
@@ -2006,6 +2154,22 @@ module greta_pb_tb;
     stop_traffic();
     drain();
     check_registers();
+
+    phase("a memory test on an idle buffer: in_ready rises after it with no cell offered, then sleeps");
+    send_frame(9, 3);
+    wait_quiet();
+    run_bist();
+    if (bist_ready_due || valid_before_rise || ready_rise_edge > bist_end_edge + 8)
+      fail($sformatf("in_ready rose at edge %0d after the memory test ended at edge %0d, in_valid seen %0d",
+                     ready_rise_edge, bist_end_edge, valid_before_rise));
+    $display("memory test ended at edge %0d, in_ready rose at edge %0d", bist_end_edge, ready_rise_edge);
+    if (ready_ring[edge_count % 64]) fail("in_ready high long after a memory test with no cell offered");
+    send(9, 1'b1);
+    wait_sent();
+    expect_accept("first cell after a memory test", first_offer_edge, 1);
+    request(9);
+    wait_quiet();
+    check_queue_count(9);
 
     phase("bist_cut_frame: the test started while the rest of a frame cut by the chase is dropped");
     bist_cut_frame(11, 1'b0);
