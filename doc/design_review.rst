@@ -171,17 +171,17 @@ The plan was reviewed before design work by reading concrete cases through it: c
      - The ingress sleeps after eight edges without ``in_valid`` and ``in_ready`` falls, which none of the interface's conditions for a low ``in_ready`` allowed. A sender that raises ``in_valid`` only once it sees ``in_ready`` waits for good.
      - serious
      - The sleep and its wake rule are in the interface's list, which now also requires a sender never to wait for ``in_ready`` before raising ``in_valid``.
-     - Bench runs after the change, each sender holding ``in_valid`` until accepted.
+     - Bench test ingress_sleep (run latency). Every bench run checks that ``in_ready`` is low after eight edges without ``in_valid``, and its senders never wait for ``in_ready`` and hold ``in_valid`` until accepted.
    * - P2
      - A core reset clears the wake count, so ``in_ready`` stays low after ``rst_n`` is released, and again after a memory test, against the interface's "at most 8 cycles".
      - minor
      - The count starts full after a core reset and after a memory test.
-     - Bench runs reset and bist.
+     - Bench runs reset and bist, a core reset and a memory test with no cell offered. Every bench run checks that ``in_ready`` rises within 8 cycles of each.
    * - P3
      - An ``INJ_DATA`` write with ARM after nine idle edges: if the trunk enable took the arm pulse from its register's output, the edge at which the banks sample the pulse would be stopped, and the injection lost without a sign.
      - serious
      - The trunk enable takes ``INJ_DATA.ARM`` and the armed state, which are set a cycle ahead of the pulse.
-     - The top's assertion that the trunk gate is open whenever a bank's pins call for an edge, in every bench run.
+     - Bench test inject_asleep (run errors), ``INJ_DATA`` and ``INJ_NP`` armed with the ingress asleep. The top's assertion that the trunk gate is open whenever a bank's pins call for an edge, in every bench run.
    * - P4
      - ``clockgate -tie_lo SCE`` leaves every synthesized gate's scan enable tied low, so in shift those branches are clocked only when chain data happens to open them and the chains fail the flush.
      - serious

@@ -6,30 +6,35 @@ The top testbench (``tb/greta_pb_tb.sv`` with its reference model ``tb/greta_pb_
 Results
 -------
 
-The figures are from sign-off at the RTL frozen at ``3bf2152``, with the draw of seed 0.
+The figures are from sign-off at the RTL frozen at ``3bf2152``, with the draw of seed 0. The column for the trunk gate is from sign-off's design, bench, coverage and mutants checks of the top on the RTL of ``cca4a1c``, which adds the trunk gate and the ingress sleep, with the bench that tests them (see `Tests of the trunk gate and the ingress sleep`_). The bank was not run again there.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 26 19 19 18 18
 
    * - Check
      - Top
+     - Top with the trunk gate
      - Bank, both benches
      - Bank, design bench alone
    * - Mutants over all modules
+     - 27 of 30 (90%)
      - 27 of 30 (90%)
      - 29 of 30
      - 26 of 30 (86.7%)
    * - Mutants in control logic
      - 20 of 20 (100%), one more proved equivalent
+     - 19 of 20 (95%), one more proved equivalent
      - 16 of 20
      - 15 of 20 (75%)
    * - Line coverage
      - 98.2%
+     - 98.2% (1,289 of 1,313)
      - 100%
      - 98.8%
    * - Branch coverage
      - 95.8%
+     - 96.1% (514 of 535)
      - 96.1%
      - 94.1%
 
@@ -109,6 +114,73 @@ The checks of ``axi_reset_window`` apply to every AXI access of every run, so th
 
 No bench run gives BIST a faulty macro. Planting a stuck bit needs a write into the macro model inside the design, which sign-off's bench does not allow, and the bench already has the twelve runs that sign-off allows. A stuck bit planted that way in a simulation outside sign-off, at ``5723957``, in ``u_bank2.u_mem1``, ``u_bank1.u_mem2``, ``u_bank0.u_mem0``, ``u_nptr`` and ``u_qtab`` in turn, gave ``BIST_RESULT`` 0x04, 0x02, 0x01, 0x10 and 0x20, with ``STATUS.BIST_FAIL``, ``IRQ_STATUS.BIST`` and ``irq`` set, and a healthy test after each gave 0. ``BIST_RESULT`` has one bit per bank, so it does not tell which of a bank's three macros failed.
 
+Tests of the trunk gate and the ingress sleep
+---------------------------------------------
+
+Since ``cca4a1c`` the ingress sleeps after eight edges without ``in_valid``, and a cell offered to an idle buffer is accepted at its second edge (*Greta-PB interface*, Ingress). Every sender in the bench raises ``in_valid`` without looking at ``in_ready`` and holds it with the cell until the cell is accepted. Many tests place an enqueue at a chosen edge against a dequeue, a reset or an audit pass, and those give the cell that edge as an exact time (``send_at`` and ``request_at`` in the bench). The bench offers such a cell one edge early when ``in_ready`` is low at that edge, which wakes a sleeping ingress in time, and fails any cell or request with an exact time that is accepted at another edge. The tests with exact times are:
+
+- np_bypass, the second request behind an enqueue, return_port_a, and the enqueue and dequeue of one queue at one edge with and without ``INJ_NP`` armed (run collide)
+- the enqueue and dequeue offsets of run latency
+- cut_pipeline and the race of the chase and the walk (run errors)
+- audit_head_rate and audit_idle_flush (run audit)
+
+Before this change run collide failed with ``dequeue at offset -3 from an enqueue was not reached``, and the other tests above moved their enqueue one edge later without failing. To find every such place we traced every accepted cell and request of runs collide, latency, errors, limits, reset, bist, axi, audit and saturate in a scratch copy of the bench, once on the RTL before the trunk gate (``ad20ad6``) with the old bench and once on the RTL of ``cca4a1c`` with the new one. In every directed phase each enqueue now stands at the same offset as before from every dequeue of its queue within eight edges. Only phases of random traffic differ, because a cell taken one edge later changes the random draws that follow. The trace is not part of the committed bench.
+
+Two checks run at every edge of every run. ``in_ready`` must be low after eight edges without ``in_valid``, counted from the last edge with ``in_valid``, from two edges after ``rst_n`` is released (its synchronizer holds the count full until then) or from the end of a memory test. ``in_ready`` must also rise within 8 cycles after ``rst_n`` is released and after a memory test ends. The top's own assertion that the trunk gate is open whenever a bank's pins call for an edge fails any run in which it is violated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 56 18
+
+   * - Test
+     - Run
+     - What it checks
+     - Result
+   * - ``ingress_sleep``
+     - latency
+     - After an idle wait ``in_ready`` is low. A cell offered then is accepted at its second edge, with ``in_ready`` low at the first and high at the second, and 15 more cells are accepted at the next 15 edges. A cell offered after seven idle edges is accepted at its first edge, and one offered after eight idle edges at its second. Requests 300 and 600 cycles after the last enqueue, with the bank trunk stopped, deliver their cells with latency 7 and their data.
+     - Passes.
+   * - ``inject_asleep``
+     - errors
+     - With the buffer idle for 40 cycles and the ingress asleep, ``INJ_DATA`` is armed with two bits of codeword A in every bank, then with one bit of codeword B in bank 2, and ``INJ_NP`` with bit 2 of the next link. After 40 more idle cycles a cell is offered, accepted at its second edge, and requested. The first cell leaves with ``out_error``, the second is corrected, and the damaged link empties its queue, as ``CNT_ECC_UNCORR``, ``CNT_ECC_CORR``, ``CNT_NP_PARITY`` and the cleared ``ARM`` bits show.
+     - Passes.
+   * - In the last phase of the reset run
+     - reset
+     - A core reset with no cell offered. ``in_ready`` rises within 8 cycles of the release with ``in_valid`` low, is low 20 cycles later, and the next cell is accepted at its second edge.
+     - Passes. ``in_ready`` rises at the third edge after the release.
+   * - A memory test on an idle buffer
+     - bist
+     - The same after a memory test started with no cell offered.
+     - Passes. ``in_ready`` rises one edge after ``deq_ready``.
+
+Each check was also seen to fail on a copy of the RTL of ``cca4a1c`` with one change, in a scratch build of the same bench, each run alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Change to the copy
+     - Run
+     - First failure
+   * - ``ingress_open`` tied high, so the ingress never sleeps
+     - latency
+     - ``in_ready high after 8 edges without in_valid at edge 28``
+   * - ``ingress_open`` from ``in_valid`` registered once more, so the wake comes an edge late
+     - collide
+     - ``cell for queue 10 timed for edge 208 accepted at edge 209``
+   * - The count loaded with 6, so the ingress sleeps after seven idle edges
+     - latency
+     - ``cell after seven idle edges: cell offered at edge 2054 accepted at edge 2055, expected 2054``
+   * - The count cleared by the core reset (review row P2)
+     - reset
+     - ``in_ready still low 8 cycles after rst_n was released at edge 25``
+   * - The count not loaded at the end of a memory test
+     - bist
+     - ``in_ready still low 8 cycles after the memory test ended``
+   * - ``inj_busy`` left out of ``trunk_enable`` (review row P3)
+     - errors
+     - The top's assertion fails at 486 ns. With the assertion also removed: ``beat queue 4 eop 0 error 0, expected queue 4 eop 0 error 1``.
+
 Survivors
 ---------
 
@@ -126,6 +198,8 @@ Each mutant below survives because no input sequence that the specification allo
      - Equivalent under the ingress rules of *Greta-PB interface*: ``in_ready`` is a register and is low from the write to ``BIST_CTRL`` until the end of the memory test. ``reinit`` is high only in the test's last cycle, and no cell was accepted at the edge that opens that cycle, so the enqueue stage is empty and ``drop`` is 0 in both versions. ``bist_cut_frame`` starts the test among dropped cells and passes with the mutant.
    * - ``greta_audit``: ``state[3]`` stuck at 0 in the ``LINK`` decode of ``np_read``
      - Equivalent for every input sequence. It adds a next-pointer read on port A in ``SWEEP_MISS``, the state whose code differs from ``LINK`` in bit 3 only. The read is granted only in cycles without a link write or append, so it never delays one, and it changes only the port A read register. ``LINK_DATA`` uses that register and is entered only through ``LINK_WAIT`` from a ``LINK`` cycle whose own read was granted. The BIST compare uses it two cycles after a march read, while the auditor is held. ``audit_sweep_port_a`` passes with the mutant.
+   * - ``greta_pb``: ``read_left`` loaded with 5 instead of 4
+     - Power only. The bank trunk stays open one edge longer after a read (review row P5). Every bank flop behind a gate of its own holds at that edge, and the ingress registers on the ungated branch are pushed only after an edge that accepted a cell. Survivor of sign-off's mutant run on the RTL of ``cca4a1c``.
    * - ``greta_bank``: ``s1_valid`` never reset
      - The bank clock runs while reset is low, so the register clears at the first edge of the 16-cycle minimum reset.
    * - ``greta_bank``: root clock enable terms stuck at 1 (two mutants)
