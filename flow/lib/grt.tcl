@@ -61,11 +61,15 @@ if {$diodes} {
 }
 
 # Routing resources. The tracks are on the cells' grid, and the lower layers
-# give up more of their capacity, which shortens detailed routing.
+# give up more of their capacity, which shortens detailed routing. A level
+# with denser logic sets its own.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
+if {![info exists layer_adjustments]} {
+  set layer_adjustments [list Metal2 0.65 Metal3 0.5 Metal4-$max_routing_layer 0.15]
+}
+foreach {layers adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -congestion_report_file $out/5_1_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
