@@ -212,4 +212,6 @@ The block is signed off with the following budgets at its pins, and the chip mus
      - 10 ns
      - 25 MHz test clock
 
+The budgets count from the clock edge as it reaches the block's port registers, that is after the block's own clock tree, and not from the edge at the ``clk`` pin. The tree is deep, because the top's registers are balanced to the banks' flops: on the top of run 015 the insertion delay was 5.85 ns at slow, 3.46 ns at typical and 2.56 ns at fast, so an output such as ``out_valid`` appears about 6.2 ns after the edge at the pin at slow. The chip must therefore time the block with its Liberty model, whose arcs include the insertion delay (also given as ``max_clock_tree_path`` and ``min_clock_tree_path``), or advance the block's clock by that delay in its own tree. The budgets in the table hold only in that frame.
+
 Every input is assumed to be driven by an ``sg13g2_buf_4`` and every output to see 20 fF. ``out_valid`` has no backpressure, so the egress side must take a beat in every cycle in which it is high.
