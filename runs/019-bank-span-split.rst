@@ -80,3 +80,9 @@ The pending row is removed. The run was made without ``--record``, which ``make 
 The worst clock-pin slew, read in one OpenSTA session for each corner on the final database and its SPEF of that corner: 70.2 ps at slow (``u_wb/g_entry[11].addr_q[2]``), 48.8 ps at typical and 38.2 ps at fast (both ``s1_word[139]``), on 3,113 clock pins.
 
 Later the top's global routing settings moved into a per-level variable (commit ``4eec257``), which changed the bank's global-route stage script but not its settings, so make ran the bank's global route again. It wrote a database of exactly the same content (the route stage's hash of its input did not change), so make ran no later stage, and the figures above stand for the flow of ``4eec257``.
+
+A second whole sign-off run on the same database, at commit ``4eec257`` with ``--record`` on 4 cores (``build/signoff/greta_bank``), passed every check::
+
+    SIGNOFF PASS greta_bank: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+It wrote the bank's rows of ``runs/signoff.csv``. This run was made on the incremental build, not from a clean checkout.
