@@ -4,53 +4,52 @@ Greta-PB is the shared cell buffer of a ten-port industrial Ethernet switch (eig
 
 The block is built at two levels: the bank partition `greta_bank`, hardened once and placed four times, and the top `greta_pb`.
 
-<img src="runs/greta_pb-final.png" width="160" alt="greta_pb routed: the top band with the queue table (north-west) and next-pointer memory (north-east) above four stacked banks">
+<img src="runs/greta_pb-final.png" width="160" alt="greta_pb routed (run 021): the top band with the queue table (north-west) and next-pointer memory (north-east) above four stacked banks">
 
-The picture is the routed top of run 015.
+The picture is the routed top of run 021.
 
 ## Status
 
-Both levels are routed to GDS and have had a whole sign-off run, and neither is signed off yet (bank: run 014, one check failed; top: run 016, whose second run ends SIGNOFF OPEN with slack, clocks and levels on the pending list). The RTL was frozen at `3bf2152`; since then the auditor's queue view and the AXI slave's reset window have changed with their reasons (see the specification's Status), and no level has been rebuilt from them yet. The layout figures below come from the flow scripts of commit `f96aab2` (bank: run 014, top: run 015; the bank was built before the ECO stage gained its setup repair, which its route did not need). The bench figures come from the frozen RTL, and the own checks' figures from the scripts of the commit that carries this README.
+The bank is signed off: a whole sign-off run on its database of run 019 gives SIGNOFF PASS (commit `4eec257`, flow of that commit). The top is routed to GDS with the trunk gate, the ingress sleep and the synthesized clock gates (run 021, flow of commit `4eec257`) and is not signed off: setup misses by 0.586 ns at the slow corner, and sign-off finds electrical, crossing and hold items open (see below). No clean `make signoff` has been run yet: the top's routed stages of run 021 were run with the committed stage scripts outside make, from the tree database of run 020. Layout figures name their runs; bench figures come from the RTL at `cca4a1c` and the bench at `063e22b`.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, bank | 10 ns, slow corner, every mode | setup +0.039 ns, hold +0.018 ns (sign-off) | run 014 |
-| Core clock, top | 10 ns, slow corner, every mode | setup -0.341 ns on 23 endpoints in `func` and `bist` (sign-off), +0.142 ns in the flow's nominal extraction; hold met | run 015 |
+| Core clock, bank | 10 ns, slow corner, every mode | setup +0.039 ns, hold +0.030 ns (sign-off) | run 019 |
+| Core clock, top | 10 ns, slow corner, every mode | setup -0.586 ns on 91 endpoints (sign-off, `func`), hold -0.016 ns at slow on `out_data` (flow) | run 021 |
+| Clock-pin slew at typical | 150 ps | bank 48.8 ps, top 51.7 ps | runs 019, 021 |
 | Sustained cell accesses | at least 99 M/s | 100.03 M/s | bench `saturate` |
 | Full load, 65-byte frames on all ports | 76.5 M accesses/s | 76.53 M/s, no backlog | bench `workload` |
-| Dequeue latency without contention | at most 9 cycles | 7 on the RTL and on the final netlists | bench `latency`, `make gatesim-latency` |
-| Data macros enabled only when accessed | | each of the 12 in exactly its 9,944 access cycles | `make gatesim-enables`, run 015 |
-| Idle power, standard cells | at most 15% of full load | 24.1% (23.3 of 96.8 mW, typical) | `make gatesim-power`, run 015 |
-| Power at 25% load | at most 45% of full load | 44.9% | `make gatesim-power`, run 015 |
-| Static IR drop at 1.25 times full load | 2% per rail, shared by the levels | top 0.43% (VDD) and 0.46% (VSS), 0.53% and 0.61% with the bank's own 0.11% and 0.15%; an estimate, with SRAM power from their Liberty (map: `runs/greta_pb-ir-vdd.png`) | `make ir-map`, run 015 |
-| Bank utilization | 52% | 54.1% with the tree, repair and hold buffers (51.1% placed) | run 014 |
-| Top outline | about twice as tall as wide | 2,250 x 4,509 um, 2.00 | run 015 |
-| Channels between partitions | at most 30 um | 30 um | run 015 |
-| Cells, bank | 14,500 estimated, 29,000 at most | 15,660 after synthesis | run 014 |
-| Cells, top's own logic | 16,000 estimated, 32,000 at most | 31,090 after synthesis (27,440 without ABC buffers) | run 015 |
+| Dequeue latency without contention | at most 9 cycles | 7 on the RTL | bench `latency` |
+| Idle power, standard cells | at most 15% of full load | 24.1% on run 015 (23.3 of 96.8 mW, typical); not yet measured on run 021 | `make gatesim-power` |
+| Power at 25% load | at most 45% of full load | 44.9% on run 015 | `make gatesim-power` |
+| Static IR drop at 1.25 times full load | 2% per rail, shared by the levels | top 0.43% (VDD) and 0.46% (VSS) with the bank's own drop added, an estimate (run 015) | `make ir-map` |
+| Bank utilization | 52% | 54.1% with the tree, repair and hold buffers | run 019 |
+| Top outline | about twice as tall as wide | 2,250 x 4,509 um, 2.00 | run 021 |
+| Channels between partitions | at most 30 um | 30 um | run 021 |
+| Cells, bank | 14,500 estimated, 29,000 at most | 15,660 after synthesis | run 019 |
+| Cells, top's own logic | 16,000 estimated, 32,000 at most | 29,050 after synthesis | run 020 |
 
 ## What is closed and what is open
 
 Closed:
 
 - The specification, interface, review table (`doc/design_review.rst`, rows R1 to S13 and P1 to P5), integration notes, protocol models (`make model`) and verification status (`doc/verification.rst`).
-- The RTL, frozen. Both testbenches pass, with coverage of 98.2% of lines and 95.8% of branches at the top, and mutants caught at 27 of 30 and 20 of 20; CI runs lock, design, bench, coverage and mutants at both levels.
-- The flow of both levels from RTL to GDS, with scan stitching, the bank trunk and balanced clock trees, routing, an ECO on the extracted database, and the hand-off views (`make handoff`).
-- Bank sign-off: every check passes but one (run 014).
-- Top sign-off: lock, design, size, placement, antenna, grid, bench, equiv, rtl, parasitics, electrical, corners, coverage, constrained, exceptions, sdc, macros, gatesim, power, routing, ir, mutants, LVS, DRC and goals pass (run 016). Structure and crossings pass with the configuration entries (lockup latches, two constant AXI response bits, two reset synchronizers) added after its first run.
-- Own checks on the final views: scan shift of the bank's chains and of the 20 chains of the top, four-state simulation of both levels, dequeue latency, macro enables, the IR maps and the floorplan targets pass (run 016).
+- The RTL, with the changes since the freeze that the specification's status lists. Both testbenches pass, with coverage of 98.2% of lines and 96.1% of branches at the top, and mutants caught at 27 of 30 and 19 of 20; CI runs lock, design, bench, coverage and mutants at both levels.
+- The flow of both levels from RTL to GDS, with scan stitching by Liberty scan definition, the bank trunk behind the trunk gate, leaf nets split by span, routing timed at each corner's RC, an ECO on the extracted database, and the hand-off views (`make handoff`, `doc/integration.rst`).
+- Bank sign-off: SIGNOFF PASS (run 019). The bank's own checks pass on it: scan shift (3,089 of 3,089 flops), four-state, memory test with planted faults, and the strict antenna deck (203.8 against 220).
+- Top: scan shift through all 20 chains with 15,569 of 15,569 scan flops, and four-state simulation, on the final netlists of run 021.
 
-Open, each with its row in `signoff/pending`. The flow and RTL changes below are committed, and none is in a routed database yet:
+Open, each with its row in `signoff/pending`:
 
-- The top's setup misses by 0.341 ns at the slow corner (run 016) on the auditor's walk. The flow now extracts and times each corner with sign-off's RC and Liberty (run 018: within 3 ps of sign-off on the same database), an ECO with that RC on a copy of the route reached +0.097 ns with the walk at +0.249 ns, and the walk now selects its queue view by a registered one-hot.
-- Clock-pin slew at the typical corner: 152 ps (bank) and 371 ps (top), against 150 ps. The tree stage now also splits leaf nets wider than 400 um; scratch trees read 45 ps and 47 ps at typical after global routing.
-- 42 of the top's scan flops are on no chain in run 015. Stitching now finds scan cells by their Liberty definition and fails on an unchained flop (3,165 of 3,165 on a scratch copy).
-- Idle power is 24.1% of full load against 15%. Run 017 breaks it down: 13.7 mW in the top's ungated tree and flops, 6.6 mW in the banks' ingress branches, 0.26 mW in the root delay buffers. Synthesis now clock-gates the top's enable registers. The trunk gate and ingress sleep are specified and reviewed (rows P1 to P5) but their RTL is not in, because its first version failed bench run collide.
-- Flat timing now counts the port budgets from the top's own registers, as the top's sign-off does, and misses hold by 0.017 ns from `u_bank0` to the `out_data[121]` port (final views of runs 014 and 015).
-- The top's `levels` check fails while the bank's own run fails.
-- The bank's abstract now carries antenna areas, which the top's antenna check judges (on a copy of run 015: 0 violations, 50 bank pins protected only by the diodes beside them). The stricter antenna deck passes the bank (206.5 against 220) and fails the top (232.7).
+- The top's setup misses by 0.586 ns (TNS -20.4 ns) at the slow corner on the queue state's dequeue select (run 021). Global routing had estimated -0.080 ns; extraction read -1.038 ns, and the ECO left weak cells on long wires because its repair keeps each cell's footprint.
+- Hold at slow misses by 0.016 ns on `u_bank1` to the `out_data` ports (flow's final timing, run 021).
+- Slew on the test enables of the synthesized clock gates (2.863 ns against 2.507 ns at slow) and 69.77 fF on one output of the next-pointer memory against 64 fF (run 021). The enable's tree is held constant by case analysis in the flow's constraints and never repaired.
+- The AXI reset synchronizer's first stage also feeds a lockup latch, which the crossings check fails (run 021).
+- Idle power was 24.1% of full load against 15% on run 015; the trunk gate and the ingress sleep are now built, and their figure comes with the gate-level power run on run 021.
+- Flat timing missed hold by 0.017 ns on the views of runs 014 and 015; not yet run on run 021.
+- The stricter antenna deck failed the top of run 015 (232.7 against 220).
 - At a release the bank's design bench alone binds, and it catches 86.7% and 75% of the bank's mutants, with 98.8% of lines and 94.1% of branches.
-- The AXI slave can accept a transaction at the first or second `axi_clk` edge after `rst_n` falls. It completes with SLVERR and read data 0, as does every access that the core has not carried out when its reset comes (review row S13), and bench test axi_reset_window checks it in each cycle of the window. This departure from the reset rule is kept because clearing the slave from the core's reset would bring back the metastability that review row S4 removes.
+- The AXI slave can accept a transaction at the first or second `axi_clk` edge after `rst_n` falls. It completes with SLVERR and read data 0 (review row S13), and bench test axi_reset_window checks it in each cycle of the window. The window stays because clearing the slave from the core's reset would bring back the metastability that review row S4 removes.
 
 ## Tools
 
@@ -63,7 +62,7 @@ The project's sign-off is the installed `signoff` command; only its SIGNOFF PASS
 | `make test` | The landing checks that CI runs: locked limits, design rules, benches, coverage and mutants at both levels, the bank through global placement with its constraint and supply checks, early sign-off of both levels, and the floorplan and scan targets |
 | `make signoff` | Both levels from RTL to GDS, `signoff run` at each level, then the gate-level and layout checks; it fails if any part fails |
 | `make final-greta_bank abstract-greta_bank final-greta_pb` | Both levels to GDS, the bank's abstract in between |
-| `make handoff` | The hand-off views under `build/handoff/`: the bank's LEF and Liberty, and each level's GDS, netlist, SPEF, SDC and DEF |
+| `make handoff` | The hand-off views of both levels under `build/handoff/` (`doc/integration.rst`, Hand-off views) |
 | `make gatesim`, `make layout-checks` | The project's own checks on the final views (`doc/checks.rst`) |
 | `make model` | Both protocol models and their deliberately broken variants |
 
