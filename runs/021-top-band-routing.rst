@@ -44,3 +44,55 @@ The ECO's electrical repair runs with ``-match_cell_footprint``, so it may not s
 The hold miss at slow (-0.016 ns) is on ``u_bank1`` to the ``out_data`` ports. The ECO repairs hold at both corners, but it judges its result before the re-route, and these paths passed there.
 
 The worst clock-pin slew at typical is 51.7 ps (``u_qstate/g_queue[23].count_q[0]``, 3,478 clock pins), against 370.9 ps in run 015.
+
+Sign-off
+--------
+
+A whole sign-off run on this database at commit ``4eec257`` with ``--record`` on 4 cores (``build/signoff/greta_pb``) ended::
+
+    SIGNOFF FAIL greta_pb (not signed off): 27 passed; failed: crossings, electrical; open: slack
+
+``levels`` now passes, since the bank's own run passes (run 019), and so do clocks (slew 51.7 ps at typical, port skew 0.308 ns at slow), LVS, DRC, antenna, IR (0.21%), bench, coverage, mutants and gatesim. ``slack`` is open on the two rows in ``signoff/pending``: setup -0.586 ns on 91 of 7,904 endpoints in ``func`` and ``bist``, and output hold -0.016 ns at slow on 3 of 623 endpoints (``u_bank1`` to ``out_data``). The two failed checks were written into ``signoff/pending`` while the run went on, after it had judged them::
+
+    fail slew/func/slow_1p08V_125C: 11 pins over; worst clone_1_u_deq/_458_/SCE 2.863 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_nptr/u_macro/B_DOUT[0] 69.77 fF (at most 64)
+    fail reset/axi_rst_n: stage 1 of 2 (u_axi_rst_sync.meta) must feed one flip-flop of its own clock and nothing else, and feeds scan_lockup_85, u_axi_rst_sync.released
+
+The test enables of the synthesized clock gates hang on ``scan_en``, which the flow's constraints hold at 0, so no stage repairs that tree. The chain passes to another branch of the tree right after the AXI reset synchronizer's first stage, so a lockup latch hangs on it.
+
+Own checks
+----------
+
+On the final views of this run and the bank of run 019:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift, top
+     - pass, 20 chains, 15,569 of 15,569 scan flops
+   * - Four-state, top
+     - pass
+   * - Standard-cell power, typical, window 10.28 to 130.28 us
+     - pass, idle 10.93 mW (11.9%), 25% load 35.22 mW (38.3%), full load 91.85 mW (run 015: 24.1% and 44.9%)
+   * - Dequeue latency
+     - pass, 7 cycles
+   * - Macro enables
+     - pass, each of the 12 data macros in exactly its 9,944 access cycles
+   * - Memory test, top
+     - pass, 14 SRAMs, 4 planted stuck bits each reported as expected
+   * - Power table
+     - pass, top logic 22.10 mW and SRAMs 78.12 mW (estimate) at full load
+   * - Power breakdown
+     - fail: the script traces each bank's clock through the bank trunk alone, and the trunk now starts at the trunk gate; the script has not been brought to it
+   * - IR drop, both levels
+     - pass
+   * - Floorplan and scan targets, both levels
+     - pass
+   * - Strict antenna deck, top
+     - pass, worst ratio 205.8 (220 allowed)
+   * - Flat timing
+     - fail, setup -0.703 ns at slow from ``bank_rst_q[3]`` into ``u_bank3/u_root_gate`` (6.5 ns of data path down the west gutter); hold passes (+0.097 ns slow, +0.030 ns fast)
+
+The flat run shows a setup miss on the banks' reset that the top's sign-off, which reads the bank's timing model, does not: the model's arc from ``rst_n`` is 0.1 ns or more optimistic against the root gate's clock-gating check. The four ``bank_rst_q`` registers also drive the trunk enable beside the clock port, so placement pulls them north, and each bank's reset then crosses the whole block. The bad-input targets of the gate-level checks (``gatesim-faults``) were not run on this build.

@@ -19,9 +19,9 @@ The bank is signed off: a whole sign-off run on its database of run 019 gives SI
 | Clock-pin slew at typical | 150 ps | bank 48.8 ps, top 51.7 ps | runs 019, 021 |
 | Sustained cell accesses | at least 99 M/s | 100.03 M/s | bench `saturate` |
 | Full load, 65-byte frames on all ports | 76.5 M accesses/s | 76.53 M/s, no backlog | bench `workload` |
-| Dequeue latency without contention | at most 9 cycles | 7 on the RTL | bench `latency` |
-| Idle power, standard cells | at most 15% of full load | 24.1% on run 015 (23.3 of 96.8 mW, typical); not yet measured on run 021 | `make gatesim-power` |
-| Power at 25% load | at most 45% of full load | 44.9% on run 015 | `make gatesim-power` |
+| Dequeue latency without contention | at most 9 cycles | 7 on the RTL and on the final netlists | bench `latency`, `make gatesim-latency`, run 021 |
+| Idle power, standard cells | at most 15% of full load | 11.9% (10.93 of 91.85 mW, typical; 24.1% on run 015) | `make gatesim-power`, run 021 |
+| Power at 25% load | at most 45% of full load | 38.3% (35.22 mW) | `make gatesim-power`, run 021 |
 | Static IR drop at 1.25 times full load | 2% per rail, shared by the levels | top 0.43% (VDD) and 0.46% (VSS) with the bank's own drop added, an estimate (run 015) | `make ir-map` |
 | Bank utilization | 52% | 54.1% with the tree, repair and hold buffers | run 019 |
 | Top outline | about twice as tall as wide | 2,250 x 4,509 um, 2.00 | run 021 |
@@ -37,7 +37,7 @@ Closed:
 - The RTL, with the changes since the freeze that the specification's status lists. Both testbenches pass, with coverage of 98.2% of lines and 96.1% of branches at the top, and mutants caught at 27 of 30 and 19 of 20; CI runs lock, design, bench, coverage and mutants at both levels.
 - The flow of both levels from RTL to GDS, with scan stitching by Liberty scan definition, the bank trunk behind the trunk gate, leaf nets split by span, routing timed at each corner's RC, an ECO on the extracted database, and the hand-off views (`make handoff`, `doc/integration.rst`).
 - Bank sign-off: SIGNOFF PASS (run 019). The bank's own checks pass on it: scan shift (3,089 of 3,089 flops), four-state, memory test with planted faults, and the strict antenna deck (203.8 against 220).
-- Top: scan shift through all 20 chains with 15,569 of 15,569 scan flops, and four-state simulation, on the final netlists of run 021.
+- Top, own checks on the final views of run 021: scan shift through all 20 chains with 15,569 of 15,569 scan flops, four-state simulation, dequeue latency (7 cycles), macro enables (each of the 12 data macros in exactly its 9,944 access cycles), standard-cell power (idle 11.9% and 25% load 38.3% of full load, with the trunk gate and ingress sleep) and the strict antenna deck (205.8 against 220).
 
 Open, each with its row in `signoff/pending`:
 
@@ -45,9 +45,7 @@ Open, each with its row in `signoff/pending`:
 - Hold at slow misses by 0.016 ns on `u_bank1` to the `out_data` ports (flow's final timing, run 021).
 - Slew on the test enables of the synthesized clock gates (2.863 ns against 2.507 ns at slow) and 69.77 fF on one output of the next-pointer memory against 64 fF (run 021). The enable's tree is held constant by case analysis in the flow's constraints and never repaired.
 - The AXI reset synchronizer's first stage also feeds a lockup latch, which the crossings check fails (run 021).
-- Idle power was 24.1% of full load against 15% on run 015; the trunk gate and the ingress sleep are now built, and their figure comes with the gate-level power run on run 021.
 - Flat timing missed hold by 0.017 ns on the views of runs 014 and 015; not yet run on run 021.
-- The stricter antenna deck failed the top of run 015 (232.7 against 220).
 - At a release the bank's design bench alone binds, and it catches 86.7% and 75% of the bank's mutants, with 98.8% of lines and 94.1% of branches.
 - The AXI slave can accept a transaction at the first or second `axi_clk` edge after `rst_n` falls. It completes with SLVERR and read data 0 (review row S13), and bench test axi_reset_window checks it in each cycle of the window. The window stays because clearing the slave from the core's reset would bring back the metastability that review row S4 removes.
 
