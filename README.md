@@ -45,7 +45,8 @@ Open, each with its row in `signoff/pending`:
 - Hold at slow misses by 0.016 ns on `u_bank1` to the `out_data` ports (flow's final timing, run 021).
 - Slew on the test enables of the synthesized clock gates (2.863 ns against 2.507 ns at slow) and 69.77 fF on one output of the next-pointer memory against 64 fF (run 021). The enable's tree is held constant by case analysis in the flow's constraints and never repaired.
 - The AXI reset synchronizer's first stage also feeds a lockup latch, which the crossings check fails (run 021).
-- Flat timing missed hold by 0.017 ns on the views of runs 014 and 015; not yet run on run 021.
+- Flat timing (both netlists with their SPEF) passes hold on run 021 (+0.030 ns at fast) and misses setup by 0.703 ns at slow from the banks' reset registers into `u_bank3`'s root clock gate, a path that the bank's timing model shows 0.1 ns or more better. The reset registers also feed the trunk enable beside the clock port, so each bank's reset crosses the block.
+- The power breakdown by unit and clock section does not yet follow the gated trunk and fails on run 021; the power table by unit and level passes.
 - At a release the bank's design bench alone binds, and it catches 86.7% and 75% of the bank's mutants, with 98.8% of lines and 94.1% of branches.
 - The AXI slave can accept a transaction at the first or second `axi_clk` edge after `rst_n` falls. It completes with SLVERR and read data 0 (review row S13), and bench test axi_reset_window checks it in each cycle of the window. The window stays because clearing the slave from the core's reset would bring back the metastability that review row S4 removes.
 
