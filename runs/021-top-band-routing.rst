@@ -58,6 +58,8 @@ A whole sign-off run on this database at commit ``4eec257`` with ``--record`` on
     fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_nptr/u_macro/B_DOUT[0] 69.77 fF (at most 64)
     fail reset/axi_rst_n: stage 1 of 2 (u_axi_rst_sync.meta) must feed one flip-flop of its own clock and nothing else, and feeds scan_lockup_85, u_axi_rst_sync.released
 
+A run of only those two checks afterwards (``--only crossings,electrical``, ``build/signoff_only_021``) found both open on their rows, so every miss of the top is now on the pending list.
+
 The test enables of the synthesized clock gates hang on ``scan_en``, which the flow's constraints hold at 0, so no stage repairs that tree. The chain passes to another branch of the tree right after the AXI reset synchronizer's first stage, so a lockup latch hangs on it.
 
 Own checks
