@@ -195,3 +195,30 @@ Slack in ns at slow_1p08V_125C in the functional mode. Placed runs have ideal cl
      - 
      - 0
      - 
+   * - 019-bank-span-split
+     - greta_bank
+     - sign-off passed
+     - +0.039
+     - 0
+     - 0.030
+     - 0
+     - 0
+     - 427,128
+   * - 020-top-detours
+     - greta_pb
+     - detailed route, ECO stopped
+     - -4.696
+     - -794.6
+     - -0.470
+     - 0
+     - 0
+     - 
+   * - 021-top-band-routing
+     - greta_pb
+     - sign-off failed: crossings, electrical (both on the pending list afterwards); slack open
+     - -0.586
+     - -20.4
+     - -0.016
+     - 0
+     - 0
+     - 648,216
