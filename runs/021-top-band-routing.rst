@@ -43,7 +43,9 @@ The ECO's electrical repair runs with ``-match_cell_footprint``, so it may not s
 
 The hold miss at slow (-0.016 ns) is on ``u_bank1`` to the ``out_data`` ports. The ECO repairs hold at both corners, but it judges its result before the re-route, and these paths passed there.
 
-The worst clock-pin slew at typical is 51.7 ps (``u_qstate/g_queue[23].count_q[0]``, 3,478 clock pins), against 370.9 ps in run 015.
+The worst clock-pin slew, read in one OpenSTA session for each corner on the final database and its SPEF of that corner, is 80.7 ps at slow (``u_trunk_gate``), 51.7 ps at typical and 39.8 ps at fast (both ``u_qstate/g_queue[23].count_q[0]``), on 3,478 clock pins, against 370.9 ps at typical in run 015.
+
+The top's routing read the bank's abstract with its pins' antenna areas (run 019). The ECO's last ``check_antennas`` reports no violation on any net, the 1,260 nets that end on bank pins included, and sign-off's antenna check passes.
 
 Sign-off
 --------
