@@ -21,19 +21,23 @@ model:
 	$(MAKE) -C model
 
 # Sign-off from a clean checkout: both levels to GDS, the command at each
-# level, then the project's own checks, the gate-level ones first because
-# the IR maps read their activity. The bank's sign-off runs beside the top's
-# flow. Every part runs even when an earlier one fails, and the target fails
-# if any did. The command runs on a fixed number of cores, so that a run
-# repeats, and records its figures in runs/signoff.csv.
+# level, and the project's own checks. The bank's sign-off runs beside the
+# top's flow, and the own checks beside the top's sign-off, once both final
+# databases exist; they read nothing that the command writes. The own checks
+# run one after another, the gate-level ones first because the IR maps read
+# their activity. Every part runs even when an earlier one fails, and the
+# target fails if any did. The command runs on a fixed number of cores, so
+# that a run repeats, and records its figures in runs/signoff.csv.
 SIGNOFF_CORES ?= 4
 
-.PHONY: signoff-greta_bank signoff-greta_pb
+.PHONY: signoff-greta_bank signoff-greta_pb own-checks
 signoff:
 	@status=0; \
-	$(MAKE) -j 2 -k signoff-greta_bank signoff-greta_pb || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) -j 3 -k signoff-greta_bank signoff-greta_pb own-checks || status=1; \
 	exit $$status
+
+own-checks: final-greta_bank final-greta_pb
+	$(MAKE) -j 1 -k $(OWN_CHECKS)
 
 signoff-greta_bank: final-greta_bank
 	$(SIGNOFF) run signoff/greta_bank.toml -j $(SIGNOFF_CORES) --record --out build/signoff/greta_bank

@@ -200,6 +200,17 @@ scan-faults: build/greta_bank/3_place.odb
 	$(call expect_failure,scan_flop_left_off,LEVEL=greta_bank OUT_DIR=build/checks/scan_faults \
 	  DAMAGE=tests/cases/scan_flop_left_off.tcl $(OPENROAD) flow/lib/scan.tcl,on no chain)
 
+# The same at the top, where the first register on a bank's clock net is
+# moved to the end of the last chain. Run among the own checks, since the top
+# is placed only in a full build.
+.PHONY: scan-faults-greta_pb
+OWN_CHECKS += scan-faults-greta_pb
+scan-faults-greta_pb: build/greta_pb/3_place.odb
+	@rm -rf build/checks/scan_faults_greta_pb && mkdir -p build/checks/scan_faults_greta_pb
+	@cp $< build/checks/scan_faults_greta_pb/3_place.odb
+	$(call expect_failure,scan_trunk_flop_at_end,LEVEL=greta_pb OUT_DIR=build/checks/scan_faults_greta_pb \
+	  DAMAGE=tests/cases/scan_trunk_flop_at_end.tcl $(OPENROAD) flow/lib/scan.tcl,on a block's clock net)
+
 test-place: ci-place ci-place-faults scan-faults
 
 test-floorplan: check-floorplan check-floorplan-faults

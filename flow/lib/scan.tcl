@@ -259,6 +259,67 @@ foreach flop $scan_flops {
 }
 puts "synchronizer first stages ahead of their second stages: $first_stages"
 
+# A register on a hardened block's clock net (each bank's reset flop) is
+# clocked from the trunk's leg to that block, at the block's own arrival and
+# well ahead of the register tree. At a chain's start or end its scan input
+# or output would join a scan port, and it would count as a port register,
+# timed against the port budgets at the tree's arrival. Each such flop is
+# moved inside its chain, ahead of the nearest flop that neither follows a
+# synchronizer's first stage nor is itself on a block's clock net.
+proc on_block_clock {flop} {
+  set net [[pin_of $flop clock] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] && [$master getName] in $::black_boxes} {
+      return 1
+    }
+  }
+  return 0
+}
+proc fits_before {order k} {
+  set before [lindex $order [expr {$k - 1}]]
+  set after [lindex $order $k]
+  return [expr {![string match $::synchronizer_first_stage [$before getName]] &&
+                ![on_block_clock $before] && ![on_block_clock $after]}]
+}
+set moved_inside 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set order [lindex $chains $chain]
+  foreach end {0 end} {
+    while {[llength $order] >= 3 && [on_block_clock [set flop [lindex $order $end]]]} {
+      set order [lreplace $order $end $end]
+      set length [llength $order]
+      set at -1
+      if {$end eq "0"} {
+        for {set k 1} {$k < $length} {incr k} {
+          if {[fits_before $order $k]} {
+            set at $k
+            break
+          }
+        }
+      } else {
+        for {set k [expr {$length - 1}]} {$k >= 1} {incr k -1} {
+          if {[fits_before $order $k]} {
+            set at $k
+            break
+          }
+        }
+      }
+      if {$at < 0} {
+        puts "ERROR chain [lindex $ports $chain] has no place inside it for [$flop getName]"
+        exit 1
+      }
+      set order [linsert $order $at $flop]
+      incr moved_inside
+    }
+  }
+  lset chains $chain $order
+}
+puts "registers on a block's clock net moved inside their chains: $moved_inside"
+
 # The Q net of a flop, made if Q is open
 proc output_net {flop} {
   set output [pin_of $flop output]
@@ -379,6 +440,10 @@ foreach port $ports {
         break
       }
       dict set on_chain $inst $port
+      if {!$flops && [on_block_clock $inst]} {
+        lappend problems "chain $port starts at [$inst getName], on a block's clock net"
+      }
+      set last_flop $inst
       incr flops
       set net [[pin_of $inst output] getNet]
     } elseif {$kind eq "latch"} {
@@ -389,6 +454,9 @@ foreach port $ports {
       set port_net [[$inst findITerm X] getNet]
       if {$port_net eq "NULL" || [$block findBTerm scan_out\[$port\]] ni [$port_net getBTerms]} {
         lappend problems "chain $port does not reach scan_out\[$port\]"
+      }
+      if {$flops && [on_block_clock $last_flop]} {
+        lappend problems "chain $port ends at [$last_flop getName], on a block's clock net"
       }
       break
     }
