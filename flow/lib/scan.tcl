@@ -377,7 +377,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set previous ""
   foreach flop [lindex $chains $chain] {
     set clock [[pin_of $flop clock] getNet]
-    if {$previous ne "" && $clock ne [[pin_of $previous clock] getNet]} {
+    # No latch goes ahead of a register on a block's clock net: that clock
+    # arrives ahead of the tree by the block's own insertion delay, so data
+    # from the tree's flops comes after its hold time anyway, and a latch
+    # that passes only on the tree's falling edge left too little of the
+    # cycle for setup (-0.440 ns at slow in run 025)
+    if {$previous ne "" && $clock ne [[pin_of $previous clock] getNet] && ![on_block_clock $flop]} {
       set name scan_lockup_$latches
       set latch [add_cell $lockup_master $name [location $previous]]
       set tie [add_cell $tie_master ${name}_tie [location $previous]]
