@@ -267,3 +267,21 @@ Slack in ns at slow_1p08V_125C in the functional mode. Placed runs have ideal cl
      - 0
      - 0
      - 
+   * - 025-clean-signoff
+     - greta_bank
+     - clean ``make signoff``: SIGNOFF PASS, and with the release bars
+     - +0.806
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 432,320
+   * - 025-clean-signoff
+     - greta_pb
+     - clean ``make signoff``: SIGNOFF FAIL on slack alone (one scan path into a bank reset flop)
+     - -0.440
+     - -0.44
+     - +0.051
+     - 0
+     - 0
+     - 635,027
