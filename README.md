@@ -4,35 +4,37 @@ Greta-PB is the shared cell buffer of a ten-port industrial Ethernet switch (eig
 
 The block is built at two levels: the bank partition `greta_bank`, hardened once and placed four times, and the top `greta_pb`.
 
-<img src="runs/greta_pb-final.png" width="160" alt="greta_pb routed (run 021): the top band with the queue table (north-west) and next-pointer memory (north-east) above four stacked banks">
+<img src="runs/greta_pb-final.png" width="160" alt="greta_pb routed (run 025): the top band with the queue table (north-west) and next-pointer memory (north-east) above four stacked banks">
 
-The picture is the routed top of run 024.
+The picture is the routed top of run 025.
 
 ## Status
 
-Figures come from the runs that they name; the commit of each run's flow is in its record under `runs/`. Bench figures come from the RTL at `cca4a1c` and the bench at `063e22b`.
+Figures come from the runs that they name; the commit of each run's flow is in its record under `runs/`. Bench figures come from the RTL at `cca4a1c` and the bench at `063e22b`. The flow of run 025 is commit `a675117`, that of run 026 commit `55cde4d`, which is also the flow on main.
 
-- **Bank: signed off.** A clean `make signoff` from a fresh checkout of commit `3adffd3` (run 023, every stage at 4 threads) gives SIGNOFF PASS at `greta_bank`, and the bank's own checks pass on it.
-- **Top: not signed off.** The same clean run stopped in the top's ECO (`RSZ-0074`, see Open below), so it never judged the top. Run 024 then built the top stage by stage with the committed scripts outside make (flow of commit `bf7b4fa`, the trunk fix and the second ECO round included), from run 023's scan database and against run 023's bank. Its sign-off run on the second ECO round had, when this README was written, passed every check that had ended (design, size, antenna, structure, placement, grid, equivalence, crossings, parasitics, electrical, corners, slack, bench, routing, power, coverage, constraints, exceptions, SDC, IR, macros) but one: clocks is open on the port skew of one bank reset flop, listed in `signoff/pending`. Its gate-level, LVS, DRC, mutant, level and record checks had not ended, so it has no verdict. The sign-off run on the first round ended SIGNOFF FAIL: slack (-0.028 ns), port skew, the four stale pending rows, and three failures of the scratch set-up (no bank sign-off report in that clone for levels and LVS, and DRC's KLayout killed for memory while other runs shared the machine); its gate-level checks (24 of 24), IR, macros, power and mutants passed.
+- **Bank: signed off.** A clean `make signoff` from a fresh checkout of commit `a675117` (run 025, every stage at 4 threads) gives SIGNOFF PASS at `greta_bank`, as run 023 did with the same figures, and the bank's own checks pass on it. `signoff run --release` on the same build also gives SIGNOFF PASS.
+- **Top: not signed off.** In the same clean run the top's sign-off ended SIGNOFF FAIL on slack alone: one scan path, from lockup latch `scan_lockup_6` into the scan input of the bank reset flop `bank_rst_q[3]`, misses setup by 0.43959 ns at slow in the `func` and `bist` modes. Every other check passed (28), clocks and port skew included. The miss came from that commit's own change to the scan stitching, which moved the banks' reset flops off the chains' ends and so put a lockup latch on the tree's falling edge ahead of each. Commit `55cde4d` leaves that latch out. Run 026 carried that commit through the top, restarting from its scan stage on run 025's placement and bank (not a clean run): its sign-off passes slack (60 of 60 items) and every other check that judges the design (29 passed, DRC, LVS, clocks, gate-level and mutants among them); its verdict is SIGNOFF FAIL only on the record check, since that run was not recorded and its figures differ from the recorded ones.
 - **No clean `make signoff` has yet passed at both levels**, so release 1.0 is not cut.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, bank | 10 ns, slow corner, every mode | setup +0.806 ns, hold +0.030 ns (sign-off; the flow's final figures are equal) | run 023 |
-| Core clock, top | 10 ns, slow corner, every mode | setup +0.163 ns at slow, hold +0.226 ns at slow and +0.054 ns at fast (flow's final timing after the second ECO round; sign-off's slack check passes, 60 of 60 items). After the first round sign-off read -0.02779 ns on one endpoint where the flow read -0.028 ns | run 024 |
-| Clock-pin slew at typical | 150 ps | bank: passes in sign-off (run 023); top: passes in sign-off's clocks check (run 024) | runs 023, 024 |
+| Core clock, bank | 10 ns, slow corner, every mode | setup +0.806 ns, hold +0.030 ns (sign-off; the flow's final figures are equal) | run 025 |
+| Core clock, top | 10 ns, slow corner, every mode | setup -0.43959 ns on one scan path in `func` and `bist` (sign-off; the flow read -0.440 ns), worst functional path +0.154 ns (flow); hold +0.051263 ns (sign-off; flow +0.051 ns) | run 025 |
+| Core clock, top, with `55cde4d` | 10 ns, slow corner, every mode | setup +0.022 ns and hold +0.050 ns at fast (flow; sign-off's slack check passes, 60 of 60 items); flat timing setup +0.022 ns, hold +0.030 ns | run 026 (restart from the scan stage) |
+| Clock-pin slew at typical | 150 ps | passes in sign-off at both levels | run 025 |
+| Port skew | 0.5 ns in `func` and `bist`, 1.2 ns in `shift` | passes in sign-off's clocks check, 24 of 24 items | run 025 |
 | Sustained cell accesses | at least 99 M/s | 100.03 M/s | bench `saturate` |
 | Full load, 65-byte frames on all ports | 76.5 M accesses/s | 76.53 M/s, no backlog | bench `workload` |
-| Dequeue latency without contention | at most 9 cycles | 7 on the RTL and on the final netlists | bench `latency`, `make gatesim-latency`, run 024 (first ECO round) |
-| Idle power, standard cells | at most 15% of full load | 12.2% (of 91.83 mW, typical) | `make gatesim-power`, run 024 (first ECO round) |
-| Power at 25% load | at most 45% of full load | 38.4% | `make gatesim-power`, run 024 (first ECO round) |
-| Static IR drop at 1.25 times full load | 2% per rail, shared by the levels | top 0.43% (VDD) and 0.46% (VSS) with the bank's own drop added, an estimate (run 015) | `make ir-map` |
-| Bank die area | at most 2,000,000 um2 | 1,957,900 um2 | run 023 |
-| Bank utilization | 52% | 54.1% with the tree, repair and hold buffers (432,320 um2 of cells) | run 023 |
-| Top outline | about twice as tall as wide | 2,250 x 4,509 um, 2.00 | run 024 |
-| Channels between partitions | at most 30 um | 30 um | run 024 |
-| Cells, bank | 14,500 estimated, 29,000 at most | 15,660 after synthesis | run 023 |
-| Cells, top's own logic | 16,000 estimated, 32,000 at most | 29,050 after synthesis | run 020 |
+| Dequeue latency without contention | at most 9 cycles | 7 on the RTL and on the final netlists | bench `latency`, `make gatesim-latency`, run 025 |
+| Idle power, standard cells | at most 15% of full load | 12.1% (of 91.83 mW, typical) | `make gatesim-power`, run 025 |
+| Power at 25% load | at most 45% of full load | 38.4% | `make gatesim-power`, run 025 |
+| Static IR drop at 1.25 times full load | 2% per rail, shared by the levels | top with the bank's own drop added: 0.64% (VDD) and 0.43% (VSS); bank alone 0.17% and 0.12% | `make ir-map`, run 025 |
+| Bank die area | at most 2,000,000 um2 | 1,957,900 um2 | run 025 |
+| Bank utilization | 52% | 54.1% with the tree, repair and hold buffers (432,320 um2 of cells) | run 025 |
+| Top outline | about twice as tall as wide | 2,250 x 4,509 um, 2.00 | run 025 |
+| Channels between partitions | at most 30 um | 30 um | run 025 |
+| Cells, bank | 14,500 estimated, 29,000 at most | 15,660 after synthesis | run 025 |
+| Cells, top's own logic | 16,000 estimated, 32,000 at most | 29,009 after synthesis | run 025 |
 
 ## What is closed and what is open
 
@@ -40,21 +42,18 @@ Closed:
 
 - The specification, interface, review table (`doc/design_review.rst`, rows R1 to S13 and P1 to P5), integration notes, protocol models (`make model`) and verification status (`doc/verification.rst`).
 - The RTL, with the changes since the freeze that the specification's status lists. Both testbenches pass, with coverage of 98.2% of lines and 96.1% of branches at the top, and mutants caught at 27 of 30 and 19 of 20; CI runs lock, design, bench, coverage and mutants at both levels.
-- The flow of both levels from RTL to GDS, with scan stitching by Liberty scan definition, the bank trunk behind the trunk gate with each leg's last buffer in the gutter, leaf nets split by span, estimates and routing timed at each corner's RC, two ECO rounds on the extracted database, and the hand-off views (`make handoff`, `doc/integration.rst`).
-- Bank sign-off: SIGNOFF PASS in the clean run 023. The bank's own checks pass on it: scan shift (3,089 of 3,089 flops), four-state, memory test with planted faults, and the strict antenna deck (208.2 against 220).
-- Top, own checks on the final views of run 024's first ECO round: scan shift through all 20 chains with 15,570 of 15,570 scan flops, four-state simulation, dequeue latency (7 cycles), macro enables (each of the 12 data macros in exactly its 9,944 access cycles), memory test with 4 planted stuck bits, standard-cell power (idle 12.2% and 25% load 38.4% of full load), the power breakdown and the power table. On the second round's final views the same checks had passed up to the gate-level fault cases when this README was written; the layout checks had not ended.
-- Items that were open after run 021 and pass in run 024's sign-off: the clock gates' test-enable slew, the next-pointer memory's output load, the AXI reset synchronizer's crossing and hold at the `out_data` ports. Their rows are gone from `signoff/pending`.
+- The flow of both levels from RTL to GDS, with scan stitching by Liberty scan definition that keeps the banks' reset flops inside the chains, the bank trunk behind the trunk gate with each leg's last buffer in the gutter, leaf nets split by span, estimates and routing timed at each corner's RC, two ECO rounds on the extracted database, and the hand-off views (`make handoff`, `doc/integration.rst`).
+- Bank sign-off: SIGNOFF PASS in the clean run 025, and with the release bars on the same build. The bank's own checks pass on it: scan shift (3,089 of 3,089 flops), four-state, memory test with planted faults, and the strict antenna deck (208.2 against 220).
+- Top, in run 025: every sign-off check but slack passes, including clocks (port skew), DRC, LVS, gate-level simulation and mutants. The own checks pass on its final views: scan shift through all 20 chains (15,570 of 15,570 scan flops), four-state simulation, dequeue latency (7 cycles), macro enables (each of the 12 data macros in exactly its 9,944 access cycles), memory test with 4 planted stuck bits, standard-cell power, the power breakdown and table, IR drop and the floorplan and scan targets; every gate-level and layout fault case was detected, the new scan case `scan_trunk_flop_at_end` among them.
+- Port skew at the top: the banks' reset flops no longer start or end a chain (run 025); the row is gone from `signoff/pending`.
 
-Open, each with its row in `signoff/pending` where sign-off judges it:
+Open, each with its row in `signoff/pending` where an own check judges it:
 
-- Port skew at the top: `bank_rst_q[0]`, clocked from the trunk's leg to bank 0 (2.21 ns at slow against the port registers' mean of 5.36 ns), is the first flop of a scan chain, so its scan input comes from a `scan_in` port and sign-off counts it as a port register. Stitching must keep the banks' reset flops off a chain's start and end (run 024).
-- The ECO's setup repair can stop with `RSZ-0074` on a net into a bank pin (run 023's top, on `u_bank3/in_data[0]`), so a clean `make signoff` of the top at `3adffd3` ended there. Run 024's database did not meet it, because its banks' clock no longer makes the `in_data` paths critical; the cause in the tool is not removed.
-- The tree stage still estimates the banks' clock about 0.95 ns later than extraction reads it (run 024), because it times the channel's wire at the platform's clock-wire resistance; the registers are balanced against that estimate.
-- The setup margin of the top after the second ECO round is +0.163 ns at slow; the paths nearest it are the queue state's dequeue select into the queues' head clock gates.
-- Flat timing (both netlists with their SPEF): on the first ECO round's views it misses setup only on the one endpoint that sign-off also reads (-0.028 ns, `func` and `bist` at slow) and passes hold; on the second round's views it had not run when this README was written. Its row in `signoff/pending` is from that first round.
-- The strict antenna deck on the top's GDS of the first ECO round finds 2 ratios over 220, worst 258.1 on Metal2 at (332.235, 4412.580) in the band; not run on the second round's GDS when this README was written.
-- The power fault case `power_gates_open` (the bank's clock gates held open) was not detected on run 024's first-round views, because the closed trunk gate stops the banks' clocks at idle whatever their own gates do. The case now holds the trunk gate open too (commit `ecd0687`) and is detected there (idle 46.5% of full load); the rest of the gate-level fault cases of the second round had not ended.
-- At a release the bank's design bench alone binds, and it catches 86.7% and 75% of the bank's mutants, with 98.8% of lines and 94.1% of branches.
+- Top setup in the clean run 025: -0.43959 ns on the scan path into `bank_rst_q[3]` (above). Flat timing misses on the same path (-0.441 ns in `func` and `bist` at slow) and passes everywhere else, hold included. Commit `55cde4d` removes the cause; in run 026 (a restart from the scan stage, not a clean run) sign-off passes slack and flat timing passes, with +0.022 ns of setup at slow on the dequeue select. A clean `make signoff` at `55cde4d` has not been run.
+- The strict antenna deck on the top: 2 gates over 220, worst 259.4 (run 025) and 259.3 (run 026) on Metal2, at a gate inside the queue table's SRAM (`u_qtab/u_macro`) on its input `B_ADDR[2]`, the same place as in run 024. The kit's macro passes the same deck alone, and the top's Metal2 stub at that pin (1.06 um2 in run 025) equals the one at `B_ADDR[7]`, which passes; the cause is not found.
+- The ECO's setup repair can stop with `RSZ-0074` on a net into a bank pin (run 023's top, on `u_bank3/in_data[0]`). Runs 024 and 025 did not meet it; the cause in the tool is not removed.
+- The tree stage still estimates the banks' clock about 0.95 ns later than extraction reads it (runs 024 and 025), because it times the channel's wire at the platform's clock-wire resistance; the registers are balanced against that estimate, and the routed top misses hold on `out_data` from the banks by up to 0.534 ns until the first ECO round repairs it with 760 hold buffers (run 025).
+- At a release the bank's design bench alone binds; with the release bars the bank's sign-off passes (run 025).
 - The AXI slave can accept a transaction at the first or second `axi_clk` edge after `rst_n` falls. It completes with SLVERR and read data 0 (review row S13), and bench test axi_reset_window checks it in each cycle of the window. The window stays because clearing the slave from the core's reset would bring back the metastability that review row S4 removes.
 
 ## Tools
