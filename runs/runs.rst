@@ -1,7 +1,7 @@
 Runs
 ====
 
-Slack in ns at slow_1p08V_125C in the functional mode (the flow's, with scan_en free from run 023 on). Placed runs have ideal clocks and placement parasitics, routed runs a propagated tree and extracted parasitics. Overflow is the global router's, DRC the detailed router's count. Area is the standard cells' placed area, fillers aside.
+Slack in ns at slow_1p08V_125C in the functional mode. Placed runs have ideal clocks and placement parasitics, routed runs a propagated tree and extracted parasitics. Overflow is the global router's, DRC the detailed router's count. Area is the standard cells' placed area, fillers aside.
 
 .. list-table::
    :header-rows: 1
