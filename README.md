@@ -65,7 +65,7 @@ The project's sign-off is the installed `signoff` command; only its SIGNOFF PASS
 | Command | What it does |
 |---|---|
 | `make test` | The landing checks that CI runs: locked limits, design rules, benches, coverage and mutants at both levels, the bank through global placement with its constraint and supply checks, early sign-off of both levels, and the floorplan and scan targets |
-| `make signoff` | Both levels from RTL to GDS, `signoff run` at each level, then the gate-level and layout checks; it fails if any part fails |
+| `make signoff` | Both levels from RTL to GDS, `signoff run` at each level, and the gate-level and layout checks beside the top's sign-off; it fails if any part fails |
 | `make final-greta_bank abstract-greta_bank final-greta_pb` | Both levels to GDS, the bank's abstract in between |
 | `make handoff` | The hand-off views of both levels under `build/handoff/` (`doc/integration.rst`, Hand-off views) |
 | `make gatesim`, `make layout-checks` | The project's own checks on the final views (`doc/checks.rst`) |
