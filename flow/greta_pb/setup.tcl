@@ -39,6 +39,15 @@ set core_margin 6.0
 set macro_halo 12.0
 set macro_pin_halo 24.0
 
+# SRAMs whose input pins get an antenna diode before global routing (see
+# grt.tcl). In run 026 the strict antenna deck read 259.3 at a gate of the
+# queue table's B_ADDR[6]: the top's Metal2 ran 183 um straight down from
+# that pin, 37 um2 of it, and with the macro's own 14.4 um2 of Metal2 on the
+# pin's path, over its gate area of 0.2 um2, the ratio passed the router's
+# check (which counts only the top's metal: about 187) but not the deck. The bank needs none:
+# its worst ratio in that deck was 208.2 (run 025), under the 220 allowed.
+set macro_pin_diodes $macros
+
 # Routing layers
 set min_routing_layer Metal2
 set max_routing_layer TopMetal2

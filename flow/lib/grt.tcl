@@ -20,7 +20,10 @@ set_dont_use $dont_use
 # The abstract of a hardened block carries no antenna areas, so a net across
 # its edge can break the rule in the GDS while check_antennas passes. A diode
 # goes beside each of the block's input pins and beside each gate that the
-# block drives.
+# block drives. The same holds for an SRAM input pin: check_antennas leaves
+# out the macro's own metal on the pin's path (its LEF's partial metal area),
+# so a level that lists SRAMs in macro_pin_diodes gets a diode beside each of
+# their input pins too.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
@@ -32,13 +35,24 @@ proc add_diode {net x y} {
   [$diode findITerm A] connect $net
   incr diodes
 }
+if {![info exists macro_pin_diodes]} {
+  set macro_pin_diodes {}
+}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $black_boxes} {
+  set master [[$inst getMaster] getName]
+  if {$master ni $black_boxes && $master ni $macro_pin_diodes} {
     continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {$master in $macro_pin_diodes} {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        add_diode $net $x $y
+      }
       continue
     }
     if {[$iterm isInputSignal]} {
