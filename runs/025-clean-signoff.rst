@@ -135,5 +135,6 @@ Run one after another beside the top's sign-off (``make own-checks``), for about
 - Every gate-level and layout fault case was detected: ``scan_flop_capturing``, ``scan_broken_link``, ``scan_flop_unchained``, ``deq_latency_late``, ``four_state_unknown_flag``, ``macro_enable_stuck``, ``power_gates_open``, ``bist_plant_wrong_bank``, ``power_table_without_breakdown``, ``trunk_gate_bypassed``, ``truncated_spef``, ``foreign_activity``, ``wide_channel``, ``antenna_long_wire``, ``pin_without_antenna``.
 - Failed: flat timing (both netlists with their SPEF) misses on the same path as sign-off, -0.441 ns in ``func`` and ``bist`` at slow, and passes everywhere else (hold +0.140 ns at slow and +0.030 ns at fast; paths through the bank pins +1.371 ns setup and +0.087 ns hold at fast).
 - Failed: the strict antenna deck on the top's GDS finds 2 gates over 220, worst 259.4 on Metal2 at (332.235, 4412.580), the same place as in run 024 (258.1). It is a gate inside ``u_qtab/u_macro`` on input ``B_ADDR[2]``. The top reaches that pin with a Metal2 stub of 1.06 um2 (0.98 um2 in run 024), where ``B_ADDR[7]`` has one of 1.05 um2 and is not flagged. The kit's macro on its own, run through the same deck, shows no antenna error at all. The cause is not found: the stub alone does not explain the ratio, and the net's whole Metal2-level connectivity in the top has not been extracted.
+  Correction, from a later trace of run 026's GDS (a clip of the top around the queue table, its nets extracted up to Metal2 with KLayout): the flagged gate is on ``B_ADDR[6]``, not ``B_ADDR[2]``. Its Metal2-level piece holds 51.9 um2 of Metal2 over 0.20 um2 of gate: the macro's own Metal2 on the pin's path (14.4 um2 in its LEF) and a top-level Metal2 wire that runs 183 um straight down from the pin. The router's check counts only the top's part: ``check_antennas -net`` on run 026's final database gives that pin a Metal2 ratio of 186.43 against 200, so it passed.
 
 Both failures are in ``signoff/pending`` with this run's figures.

@@ -51,3 +51,4 @@ Three own checks ran beside sign-off; the others were not run on this build.
 - Scan shift of the top: 20 chains of 772 to 804 flops pass the pattern, 15,570 of 15,570 scan flops shifted.
 - Flat timing (both netlists with their SPEF): passes, setup +0.022 ns at slow in ``func`` and ``bist``, hold +0.140 ns at slow and +0.030 ns at fast; through the bank pins +1.210 ns setup and +0.083 ns hold at fast.
 - Strict antenna deck on the top's GDS: fails, 2 gates over 220, worst 259.3 at (332.235, 4412.580), the gate inside ``u_qtab/u_macro`` on ``B_ADDR[2]`` that runs 024 and 025 also show (258.1 and 259.4). The first try of this check in this run stopped because it was started from the Makefile, where the top's final GDS variable names the bank's GDS; run from ``scripts/layout_checks.mk``, as ``make signoff`` runs it, it gave the figure above.
+  Correction, from a later trace of run 026's GDS (a clip of the top around the queue table, its nets extracted up to Metal2 with KLayout): the flagged gate is on ``B_ADDR[6]``, not ``B_ADDR[2]``. Its Metal2-level piece holds 51.9 um2 of Metal2 over 0.20 um2 of gate: the macro's own Metal2 on the pin's path (14.4 um2 in its LEF) and a top-level Metal2 wire that runs 183 um straight down from the pin. The router's check counts only the top's part: ``check_antennas -net`` on run 026's final database gives that pin a Metal2 ratio of 186.43 against 200, so it passed.
