@@ -11,8 +11,8 @@ FINAL_ODB_greta_bank ?= build/greta_bank/6_final.odb
 FINAL_ODB_greta_pb ?= build/greta_pb/6_final.odb
 FINAL_SPEF_greta_bank ?= $(BANK_SPEF)
 FINAL_SPEF_greta_pb ?= $(TOP_SPEF)
-FINAL_GDS_greta_bank ?= build/greta_bank/6_final.gds
-FINAL_GDS_greta_pb ?= build/greta_pb/6_final.gds
+STRICT_GDS_greta_bank ?= build/greta_bank/6_final.gds
+STRICT_GDS_greta_pb ?= build/greta_pb/6_final.gds
 LAYOUT_PENDING ?= signoff/pending
 ACTIVITY ?= $(firstword $(wildcard build/checks/gatesim/greta_pb_full.saif build/checks/gatesim/greta_pb_full.vcd) \
   build/checks/gatesim/greta_pb_full.saif)
@@ -82,7 +82,7 @@ antenna-strict:
 antenna-strict-%:
 	$(call strict_antenna_deck,$(LAYOUT_OUT)/antenna_strict/$*/strict.drc)
 	python3 scripts/layout/antenna_strict.py --deck $(LAYOUT_OUT)/antenna_strict/$*/strict.drc \
-	  --gds $(FINAL_GDS_$*) --topcell $* --key antenna_strict_$* --out $(LAYOUT_OUT)/antenna_strict/$* \
+	  --gds $(STRICT_GDS_$*) --topcell $* --key antenna_strict_$* --out $(LAYOUT_OUT)/antenna_strict/$* \
 	  --pending $(LAYOUT_PENDING)
 
 # Each check must fail on its bad input, with its message. Misses go to a
