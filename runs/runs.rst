@@ -294,3 +294,48 @@ Slack in ns at slow_1p08V_125C in the functional mode. Placed runs have ideal cl
      - 0
      - 0
      - 633,500
+   * - 027-clean-signoff
+     - greta_bank
+     - clean ``make signoff`` at ``c6fde0d``: SIGNOFF PASS
+     - +0.806
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 432,320
+   * - 027-clean-signoff
+     - greta_pb
+     - clean ``make signoff`` at ``c6fde0d``: SIGNOFF PASS; the strict antenna deck fails (own check)
+     - +0.022
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 633,500
+   * - 028-sram-pin-diodes
+     - greta_pb
+     - final after one ECO round, restarted from global routing on run 026's tree with a diode at each SRAM input pin; sign-off fails only its record check (run not recorded); strict antenna deck passes
+     - +0.127
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 640,370
+   * - 029-release
+     - greta_bank
+     - clean ``make signoff`` at ``1c65521``: SIGNOFF PASS, and with the release bars; release 1.0
+     - +0.806
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 432,320
+   * - 029-release
+     - greta_pb
+     - clean ``make signoff`` at ``1c65521``: SIGNOFF PASS, and with the release bars; every own check passes; release 1.0
+     - +0.127
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 640,370
