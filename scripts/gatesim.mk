@@ -13,8 +13,8 @@ gatesim_netlists = $(foreach file,$(GATESIM_NETLISTS_$(1)),--netlist $(file))
 
 .PHONY: gatesim gatesim-faults gatesim-faults-bench
 
-# The IR-drop analysis reads the activity that gatesim-power leaves, so this
-# file must be included ahead of the layout checks
+# The IR-drop analyses read the instance power that gatesim-power-table
+# leaves, so this file must be included ahead of the layout checks
 OWN_CHECKS += gatesim gatesim-faults gatesim-faults-bench gatesim-faults-bist gatesim-faults-power
 
 # The breakdown and the table read what gatesim-power leaves, so they follow it
@@ -55,7 +55,7 @@ gatesim-enables:
 	$(call GATESIM_BENCH,enables)
 
 # Standard-cell power at idle, 25% and full load. The full-load activity of
-# the top and of bank 0 is left in $(GATESIM) for the IR-drop analysis.
+# the top and of bank 0 is left in $(GATESIM).
 gatesim-power:
 	$(call GATESIM_BENCH,power) --top greta_pb --sdc constraints/greta_pb.sdc \
 	  --spef $(GATESIM_SPEF_greta_pb) $(foreach bank,$(GATESIM_BANKS),--block-spef $(bank)=$(GATESIM_SPEF_greta_bank)) \

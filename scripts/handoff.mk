@@ -120,8 +120,8 @@ $(HANDOFF)/greta_pb/greta_pb_ir_%.png: $(HANDOFF_IR)/greta_pb/summary.json
 	@$(HANDOFF_VIEW); view $(<D)/$(shell echo $* | tr a-z A-Z)_Metal1.png $@ PNG
 
 $(HANDOFF)/greta_pb/greta_pb_power_ir.rst: scripts/handoff/figures.py $(HANDOFF_POWER)/power.json \
-  $(HANDOFF_IR)/greta_bank/summary.json $(HANDOFF_IR)/greta_pb/summary.json
-	python3 scripts/handoff/figures.py --power $(HANDOFF_POWER)/power.json \
+  $(HANDOFF_POWER)/table.csv $(HANDOFF_IR)/greta_bank/summary.json $(HANDOFF_IR)/greta_pb/summary.json
+	python3 scripts/handoff/figures.py --power $(HANDOFF_POWER)/power.json --table $(HANDOFF_POWER)/table.csv \
 	  --bank-ir $(HANDOFF_IR)/greta_bank/summary.json --top-ir $(HANDOFF_IR)/greta_pb/summary.json --out $@
 
 # Everything, with a checksum of each file. The bad inputs go first, so
@@ -168,5 +168,6 @@ handoff-faults:
 	@mkdir -p $(HANDOFF_FAULTS)/rail_lost
 	jq 'del(.rails.VSS)' $(HANDOFF_IR)/greta_pb/summary.json > $(HANDOFF_FAULTS)/rail_lost/summary.json
 	$(call handoff_expect_failure,rail_lost,python3 scripts/handoff/figures.py --power $(HANDOFF_POWER)/power.json \
+	  --table $(HANDOFF_POWER)/table.csv \
 	  --bank-ir $(HANDOFF_IR)/greta_bank/summary.json --top-ir $(HANDOFF_FAULTS)/rail_lost/summary.json \
 	  --out $(HANDOFF_FAULTS)/rail_lost/greta_pb_power_ir.rst,has no rails/VSS/worst_mv)

@@ -14,8 +14,10 @@ FINAL_SPEF_greta_pb ?= $(TOP_SPEF)
 STRICT_GDS_greta_bank ?= build/greta_bank/6_final.gds
 STRICT_GDS_greta_pb ?= build/greta_pb/6_final.gds
 LAYOUT_PENDING ?= signoff/pending
-ACTIVITY ?= $(firstword $(wildcard build/checks/gatesim/greta_pb_full.saif build/checks/gatesim/greta_pb_full.vcd) \
-  build/checks/gatesim/greta_pb_full.saif)
+# Full-load power of every instance, and the table whose totals the IR-drop
+# analyses must spread (scripts/gatesim/power_table.py)
+IR_POWER ?= build/checks/gatesim/power/instances_full.tsv
+POWER_TABLE ?= build/checks/gatesim/power/table.csv
 
 OWN_CHECKS += layout-checks test-layout-checks
 
@@ -35,7 +37,7 @@ flat-timing:
 	  --bank-netlist $(BANK_NETLIST) --bank-spef $(BANK_SPEF) --out $(LAYOUT_OUT)/flat_timing \
 	  --pending $(LAYOUT_PENDING)
 
-# The top's run takes the bank's power per copy from the bank's run
+# The top's run adds the bank's own drop from the bank's run
 ir-map:
 	@status=0; \
 	$(MAKE) --no-print-directory -f $(LAYOUT_MK) ir-map-greta_bank || status=1; \
@@ -44,8 +46,8 @@ ir-map:
 
 ir-map-%:
 	@mkdir -p $(LAYOUT_OUT)/ir
-	python3 scripts/layout/ir_drop.py --level $* --odb $(FINAL_ODB_$*) --spef $(FINAL_SPEF_$*) \
-	  --activity $(ACTIVITY) --out $(LAYOUT_OUT)/ir/$*
+	python3 scripts/layout/ir_drop.py --level $* --odb $(FINAL_ODB_$*) --instance-power $(IR_POWER) \
+	  --table $(POWER_TABLE) --bank-summary $(LAYOUT_OUT)/ir/greta_bank/summary.json --out $(LAYOUT_OUT)/ir/$*
 
 final-floorplan:
 	@status=0; \
@@ -110,9 +112,11 @@ test-layout-checks:
 	  --bank-netlist tests/cases/flat_timing/greta_bank.v \
 	  --bank-spef tests/cases/flat_timing/greta_bank_truncated.spef \
 	  --out $(LAYOUT_FAULTS)/truncated_spef --pending $(LAYOUT_FAULTS)/pending,ends inside net)
-	$(call layout_expect_failure,foreign_activity,python3 scripts/layout/ir_drop.py --level greta_bank \
-	  --odb $(FINAL_ODB_greta_bank) --activity tests/cases/foreign_activity.vcd \
-	  --out $(LAYOUT_FAULTS)/foreign_activity --pending $(LAYOUT_FAULTS)/pending,has no scope)
+	@mkdir -p $(LAYOUT_FAULTS)/sram_left_out
+	grep -v '/u_mem2/u_macro' $(IR_POWER) > $(LAYOUT_FAULTS)/sram_left_out/instances_full.tsv
+	$(call layout_expect_failure,sram_left_out,python3 scripts/layout/ir_drop.py --level greta_bank \
+	  --odb $(FINAL_ODB_greta_bank) --instance-power $(LAYOUT_FAULTS)/sram_left_out/instances_full.tsv \
+	  --table $(POWER_TABLE) --out $(LAYOUT_FAULTS)/sram_left_out --pending $(LAYOUT_FAULTS)/pending,not 1.25 times the power table)
 	$(call layout_expect_failure,wide_channel,LEVEL=greta_pb DAMAGE=tests/cases/wide_channel.tcl \
 	  python3 scripts/layout/run_check.py --key floorplan_final_greta_pb --log $(LAYOUT_FAULTS)/wide_channel_check.log \
 	  --pending $(LAYOUT_FAULTS)/pending -- openroad -no_init -exit -db $(FLOORPLAN_FAULT_ODB) scripts/check_floorplan,channel below)

@@ -118,9 +118,11 @@ class SramModel:
 
 def sram_power(texts, windows, corner):
     """Per SRAM kind: instances, reads and writes in each window, and power
-    in W (leakage plus the clock-edge energy of each access state)."""
+    in W (leakage plus the clock-edge energy of each access state); and the
+    same power per instance, under the netlist's hierarchical name."""
     models = {}
     kinds = {}
+    instances = {load: {} for load in LOADS}
     for load in LOADS:
         text = texts[load]
         macros = re.findall(r"^MEMTEST (\S+) (\S+) bist \d+", text, re.M)
@@ -135,10 +137,15 @@ def sram_power(texts, windows, corner):
                                            "watts": [0.0] * 3, "leakage": model.leakage})
             kind["instances"].add(name)
             kind["watts"][LOADS.index(load)] += model.leakage
+            instances[load][netlist_name(name)] = [cell, model.leakage]
         for name, cell, port, state, count in edges:
             kind = kinds[cell]
             index = LOADS.index(load)
-            kind["watts"][index] += int(count) * models[cell].edge_energy(port, state) / seconds
+            watts = int(count) * models[cell].edge_energy(port, state) / seconds
+            kind["watts"][index] += watts
+            if netlist_name(name) not in instances[load]:
+                raise common.CheckFailed(f"can't run: the {load} run counts edges of {name}, which it does not list")
+            instances[load][netlist_name(name)][1] += watts
             if state[0] == "1" and state[1] == "1":
                 kind["writes"][index] += int(count)
             elif state[0] == "1" and state[2] == "1":
@@ -146,10 +153,45 @@ def sram_power(texts, windows, corner):
     counts = {cell: len(kind["instances"]) for cell, kind in kinds.items()}
     if any(len(kind["watts"]) != 3 for kind in kinds.values()) or not counts:
         raise common.CheckFailed("can't run: the runs name different SRAMs")
-    return kinds, models
+    return kinds, models, instances
 
 
-def build_rows(power, breakdown, kinds, corner, rc, windows):
+def netlist_name(name):
+    """The monitor names a bank's SRAM as u_bankN.u_memM/u_macro; the final
+    netlists as u_bankN/u_memM/u_macro."""
+    return name.replace(".", "/")
+
+
+def level_of(name):
+    first = name.split("/", 1)[0]
+    return first if re.fullmatch(r"u_bank\d", first) and "/" in name else "top"
+
+
+def instance_powers(path, srams):
+    """Full-load power of every leaf instance: the standard cells' from the
+    breakdown's sta session, each SRAM's from its counted accesses."""
+    rows = []
+    seen = set()
+    with open(common.require(path)) as table:
+        for line in table:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 6:
+                raise common.CheckFailed(f"can't run: unread line in {path}: {line.strip()[:200]}")
+            name, cell = fields[0], fields[1]
+            if cell.startswith("RM_IHPSG13_"):
+                if name not in srams or srams[name][0] != cell:
+                    raise common.CheckFailed(f"can't run: {name} ({cell}) in {path} has no counted accesses")
+                rows.append((name, cell, srams[name][1], "sram_accesses"))
+                seen.add(name)
+            else:
+                rows.append((name, cell, float(fields[5]), "sta"))
+    missing = sorted(set(srams) - seen)
+    if missing:
+        raise common.CheckFailed(f"can't run: {path} lacks the SRAMs {', '.join(missing)}")
+    return rows
+
+
+def build_rows(power, breakdown, kinds, corner, rc, windows, srams):
     rows = []
 
     def add(group, level, unit, watts, basis):
@@ -192,6 +234,23 @@ def build_rows(power, breakdown, kinds, corner, rc, windows):
     add("SRAM", "all", "SRAMs", [sum(kind["watts"][index] for kind in kinds.values()) for index in range(3)],
         estimate)
 
+    # Each level's SRAMs, and its whole power: the figures that the IR-drop
+    # analyses must spread
+    sram_levels = {}
+    for index, load in enumerate(LOADS):
+        for name, (cell, watts) in srams[load].items():
+            sram_levels.setdefault(level_of(name), [0.0] * 3)[index] += watts
+    for level in ["top"] + banks:
+        add("SRAM by level", level, "SRAMs", sram_levels.get(level, [0.0] * 3), estimate)
+    for level in ["top"] + banks:
+        cells = level_sum(level)
+        add("total", level, "standard cells and SRAMs",
+            [cells[index] + sram_levels.get(level, [0.0] * 3)[index] for index in range(3)],
+            "standard cells simulated, SRAMs estimated")
+    add("total", "all", "standard cells and SRAMs",
+        [total[index] + sum(values[index] for values in sram_levels.values()) for index in range(3)],
+        "standard cells simulated, SRAMs estimated")
+
     # The levels and the power check must give the same total
     levels = [sum(row["watts"][index] for row in rows if row["group"] == "level" and row["level"] != "all")
               for index in range(3)]
@@ -222,7 +281,8 @@ def write_text(rows, kinds, path, sources):
 
     lines = ["Power of greta_pb at idle, 25% and full load, by level and by unit (mW)", ""]
     titles = {"level": "By level", "unit": "By unit", "clock network": "Clock network by section",
-              "SRAM": "SRAMs, estimated from their Liberty"}
+              "SRAM": "SRAMs, estimated from their Liberty", "SRAM by level": "SRAMs by level",
+              "total": "Full power by level: standard cells and SRAMs"}
     for group, title in titles.items():
         lines += [title, f"{'level':<22}{'unit':<58}{'idle':>9}{'25% load':>10}{'full':>10}{'% of full':>11}"
                   f"  {'corner':<15}{'RC':<9}window (ns)"]
@@ -230,7 +290,7 @@ def write_text(rows, kinds, path, sources):
             if row["group"] != group:
                 continue
             idle, quarter, whole = (value * 1e3 for value in row["watts"])
-            share = f"{row['watts'][2] / full:.1%}" if group != "SRAM" else ""
+            share = f"{row['watts'][2] / full:.1%}" if group not in ("SRAM", "SRAM by level", "total") else ""
             lines.append(f"{row['level']:<22}{row['unit']:<58}{idle:9.3f}{quarter:10.3f}{whole:10.3f}{share:>11}"
                          f"  {row['corner']:<15}{row['rc']:<9}{window(row)}")
         lines.append("")
@@ -244,7 +304,9 @@ def write_text(rows, kinds, path, sources):
     lines.append("Standard cells: report_power on the final netlists with their parasitics and the traced activity "
                  "of each workload. % of full is of the full-load standard-cell power. SRAMs: an estimate from "
                  "the Liberty's leakage and the internal energy of each clock edge at the state of its port's "
-                 "enables, times the edges counted in the window. Data and address pin energy is left out.")
+                 "enables, times the edges counted in the window. Data and address pin energy is left out. "
+                 "OpenSTA's own figure for the SRAMs is not used: it weighs each clock edge by the product of the "
+                 "enables' separate duty cycles, not by the states counted at the edges.")
     lines += [f"{name}: {value}" for name, value in sources.items()]
     path.write_text("\n".join(lines) + "\n")
     return "\n".join(lines)
@@ -268,12 +330,15 @@ def main():
     parser.add_argument("--breakdown", required=True, help="the breakdown's JSON")
     parser.add_argument("--text", required=True)
     parser.add_argument("--csv", required=True)
+    parser.add_argument("--instances", help="full-load power of every leaf instance, for the IR-drop analyses; "
+                        "by default instances_full.tsv beside --csv")
     args = parser.parse_args()
 
     def check():
         text_path = pathlib.Path(args.text)
         csv_path = pathlib.Path(args.csv)
-        for path in (text_path, csv_path):
+        instances_path = pathlib.Path(args.instances or csv_path.with_name("instances_full.tsv"))
+        for path in (text_path, csv_path, instances_path):
             path.unlink(missing_ok=True)
         folder = pathlib.Path(args.power)
         power = json.loads(common.require(folder / "power.json").read_text())
@@ -307,18 +372,37 @@ def main():
             raise common.CheckFailed(f"can't run: the parasitics are of different RC corners: {', '.join(spefs)}")
         rc = rcs.pop()
 
-        kinds, models = sram_power(texts, windows, corner)
-        rows = build_rows(power, breakdown, kinds, corner, rc, windows)
+        kinds, models, srams = sram_power(texts, windows, corner)
+        rows = build_rows(power, breakdown, kinds, corner, rc, windows, srams)
+
+        # Every leaf instance's full-load power. Its sums must be the table's.
+        instances = instance_powers(pathlib.Path(common.ROOT / breakdown["session"]).parent / "instances_full.txt",
+                                    srams["full"])
+        for row in rows:
+            if row["group"] != "total":
+                continue
+            summed = sum(watts for name, _, watts, _ in instances
+                         if row["level"] == "all" or level_of(name) == row["level"])
+            if abs(summed - row["watts"][2]) > TOLERANCE * row["watts"][2]:
+                raise common.CheckFailed(f"can't run: the instances of {row['level']} add up to "
+                                         f"{summed * 1e3:.3f} mW at full load, the table to "
+                                         f"{row['watts'][2] * 1e3:.3f} mW")
         sources = {"Netlists": ", ".join(views["netlists"]), "Parasitics": ", ".join(spefs),
                    "Power check": str(folder / "power.json"), "Breakdown": args.breakdown,
                    "SRAM Liberty": ", ".join(str(model.path) for model in models.values())}
         text_path.parent.mkdir(parents=True, exist_ok=True)
         print(write_text(rows, kinds, text_path, sources))
         write_csv(rows, csv_path)
+        with open(instances_path, "w") as listing:
+            listing.write("# Full-load power of each leaf instance in W, typical corner: standard cells from "
+                          "report_power, SRAMs from their counted accesses. Written by scripts/gatesim/power_table.py.\n")
+            for name, cell, watts, basis in instances:
+                listing.write(f"{name}\t{cell}\t{watts:.9g}\t{basis}\n")
         top = next(row for row in rows if row["unit"] == "top logic")["watts"]
         sram = next(row for row in rows if row["unit"] == "SRAMs")["watts"]
-        return (f"power table: top logic {top[2] * 1e3:.2f} mW and SRAMs {sram[2] * 1e3:.2f} mW (estimate) at full "
-                f"load, {corner}, RC {rc}")
+        whole = next(row for row in rows if row["group"] == "total" and row["level"] == "all")["watts"]
+        return (f"power table: top logic {top[2] * 1e3:.2f} mW, SRAMs {sram[2] * 1e3:.2f} mW (estimate) and "
+                f"{whole[2] * 1e3:.2f} mW in all at full load, {corner}, RC {rc}")
 
     common.run_check(None, check)
 

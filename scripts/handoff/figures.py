@@ -2,6 +2,7 @@
 """Power and IR-drop figures of the final views as one reStructuredText table file."""
 
 import argparse
+import csv
 import json
 import pathlib
 import sys
@@ -47,6 +48,7 @@ def table(header, rows):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--power", required=True, help="power.json of the gate-level power check")
+    parser.add_argument("--table", required=True, help="table.csv of the power table")
     parser.add_argument("--bank-ir", required=True, help="summary.json of the bank's IR-drop check")
     parser.add_argument("--top-ir", required=True, help="summary.json of the top's IR-drop check")
     parser.add_argument("--out", required=True)
@@ -54,6 +56,13 @@ def main():
 
     try:
         power = load_json(args.power)
+        totals = {}
+        with open(args.table, newline="") as handle:
+            for row in csv.DictReader(handle):
+                if (row["group"], row["level"]) in (("SRAM", "all"), ("total", "all")):
+                    totals[(row["group"], row["load"])] = float(row["power_mw"]) * 1e-3
+        if len(totals) != 6:
+            raise Missing(f"{args.table} lacks the SRAMs' or the whole power at some load")
         bank = load_json(args.bank_ir)
         top = load_json(args.top_ir)
         shares = {}
@@ -67,8 +76,8 @@ def main():
         for load, name, limit in (("idle", "idle", IDLE_LIMIT), ("quarter", "25% load", QUARTER_LIMIT),
                                   ("full", "full load", None)):
             cells = figure(power, args.power, load, "standard_cells_w")
-            macros = figure(power, args.power, load, "groups_w", "Macro")
-            total = figure(power, args.power, load, "groups_w", "Total")
+            macros = totals[("SRAM", load)]
+            total = totals[("total", load)]
             share = cells / full
             result = "" if limit is None else ("met" if share <= limit else "missed")
             power_rows.append([name, f"{1000 * cells:.2f} mW", f"{100 * share:.1f}%",
@@ -94,34 +103,39 @@ def main():
             ir_rows.append(["greta_pb with the bank's own", rail, "", f"{percent:.3f}%", f"{whole:.2f}%",
                             "met" if percent <= whole else "missed"])
 
-        # Power that each analysis spread over the grid
+        # Power that each analysis spread over the grid, against the table's
         drawn_rows = []
-        for scope, record in figure(bank, args.bank_ir, "scopes").items():
-            drawn_rows.append([f"bank as {scope}", f"{1000 * record['power_w']:.2f} mW",
-                               f"{100 * record['roots_annotated']:.1f}%"])
-        for scope, record in figure(top, args.top_ir, "scopes").items():
-            drawn_rows.append([f"top's own cells and SRAMs ({scope})", f"{1000 * record['power_w']:.2f} mW",
-                               f"{100 * record['roots_annotated']:.1f}%"])
-        for line in figure(top, args.top_ir, "block"):
-            name, _, value = line.split()
-            drawn_rows.append([f"{name} at the top", f"{1000 * float(value):.2f} mW", "from the bank's run"])
+        for title, summary, path in ((f"greta_bank as {figure(bank, args.bank_ir, 'scope')}, the copy that draws "
+                                      "most", bank, args.bank_ir),
+                                     ("greta_pb with its four banks", top, args.top_ir)):
+            table_w = figure(summary, path, "table_w")
+            for rail in ("VDD", "VSS"):
+                spread = figure(summary, path, "spread_w", rail)
+                drawn_rows.append([title, rail, f"{1000 * table_w:.2f} mW", f"{1000 * spread:.2f} mW",
+                                   f"{100 * (spread / (scale * table_w) - 1):+.2f}%"])
+        taps = sum(count for key, count in figure(top, args.top_ir, "taps").items() if key.startswith("VDD "))
+        current = scale * figure(top, args.top_ir, "table_w") / supply
     except (Missing, OSError, KeyError, ValueError, IndexError) as error:
         sys.exit(f"handoff: figures can't be written: {error}")
 
     lines = ["Greta-PB power and IR drop", "==========================", "",
              "Standard-cell power of ``greta_pb`` on its final netlists, typical corner, from the gate-level "
-             "workloads. Macros and the total are given beside it. The macros' power, and every IR figure that "
-             "includes it, rests on the SRAMs' Liberty and is an estimate.", ""]
-    lines += table(["Load", "Standard cells", "Of full load", "Limit", "Result", "Macros", "Total"], power_rows)
+             "workloads. The SRAMs (the Liberty's energy of each clock edge at the state of the port's enables, "
+             "times the edges counted in the window, plus leakage) and the total are given beside it. The "
+             "SRAMs' power, and every IR figure that includes it, rests on their Liberty and is an estimate.", ""]
+    lines += table(["Load", "Standard cells", "Of full load", "Limit", "Result", "SRAMs", "Total"], power_rows)
     lines += ["", f"Static IR drop at {scale:g} times full-load power, worst node of each rail against "
               f"{supply:.2f} V. The top's figure is measured from its supply taps, the bank's from its own "
               "supply pins, so the two add.", ""]
     lines += table(["Level", "Rail", "Drop", "Of supply", "Limit", "Result"], ir_rows)
-    lines += ["", "Full-load power that the IR-drop analyses spread over the grid, before the scale, "
-              "with the share of register outputs and inputs that the activity annotates.", ""]
-    lines += table(["Power drawn", "Full load", "Annotated"], drawn_rows)
-    lines += ["", "Inputs:", ""]
-    lines += [f"- {path}: {record.get('odb', '')}, {record.get('spef', '')}, activity {record.get('activity', '')}"
+    lines += ["", f"Power that the IR-drop analyses spread over each rail, against {scale:g} times the power table's "
+              "full load of the same scope. PDNSim prints the power spread to three digits. The check fails "
+              "beyond 1%.", ""]
+    lines += table(["Analysis", "Rail", "Table, full load", "Spread", "Against the table"], drawn_rows)
+    lines += ["", f"Supply current at {scale:g} times full load: {1000 * current:.1f} mA per rail, "
+              f"{1000 * current / taps:.1f} mA per tap on average over the top's {taps} taps of each rail.", ""]
+    lines += ["Inputs:", ""]
+    lines += [f"- {path}: {record.get('odb', '')}, {record.get('instance_power', '')}, {record.get('table', '')}"
               for path, record in ((args.bank_ir, bank), (args.top_ir, top))]
     lines += [f"- {args.power}", ""]
     out = pathlib.Path(args.out)

@@ -1,7 +1,12 @@
 #!/usr/bin/env python3
-"""Static IR drop of one level at 1.25 times full-load power: worst drop per rail and a map of each."""
+"""Static IR drop of one level at 1.25 times full-load power: worst drop per rail and a map of each.
+
+Every instance draws the full-load power that the power table lists for it,
+and the check fails unless the power that PDNSim spreads is the table's, times
+the scale, within a tolerance."""
 
 import argparse
+import csv
 import json
 import os
 import pathlib
@@ -11,69 +16,40 @@ import sys
 import tomllib
 
 
-def activity_scopes(path):
-    """Every instance path in a VCD's header or a SAIF's hierarchy, divided by '/'."""
-    found = set()
-    stack = []
-    if path.endswith(".vcd"):
-        with open(path, errors="replace") as vcd:
-            for line in vcd:
-                words = line.split()
-                if words[:1] == ["$scope"] and len(words) >= 3:
-                    stack.append(words[2])
-                    found.add("/".join(stack))
-                elif words[:1] == ["$upscope"] and stack:
-                    stack.pop()
-                elif words[:1] == ["$enddefinitions"]:
-                    break
-    elif path.endswith(".saif"):
-        depth = 0
-        token = re.compile(r"\(INSTANCE\s+(\S+)|\(|\)")
-        with open(path, errors="replace") as saif:
-            for line in saif:
-                for match in token.finditer(line):
-                    if match[1]:
-                        depth += 1
-                        stack.append((match[1].strip('"'), depth))
-                        found.add("/".join(name for name, _ in stack))
-                    elif match[0] == "(":
-                        depth += 1
-                    else:
-                        if stack and stack[-1][1] == depth:
-                            stack.pop()
-                        depth -= 1
-    else:
-        raise ValueError(f"{path} is neither .vcd nor .saif")
-    return found
+def read_instances(path):
+    """name -> (cell, full-load W) from the power table's instance listing."""
+    instances = {}
+    with open(path) as listing:
+        for line in listing:
+            if line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            try:
+                instances[fields[0]] = (fields[1], float(fields[2]))
+            except (IndexError, ValueError):
+                raise ValueError(f"unread line in {path}: {line.strip()[:200]}")
+            if len(fields) != 4:
+                raise ValueError(f"unread line in {path}: {line.strip()[:200]}")
+    if not instances:
+        raise ValueError(f"{path} lists no instance")
+    return instances
 
 
-def normalize_saif(path, names_path, out_path):
-    """The SAIF with every instance under the final database's own name. A
-    flat name holds the divider, so it goes in quotes, unescaped, followed by
-    the identifier that the SAIF syntax wants after them. Plain names of a
-    renamed simulation netlist are first mapped back through names_path."""
-    names = {}
-    if names_path:
-        with open(names_path) as listing:
-            for line in listing:
-                fields = line.rstrip("\n").split("\t")
-                if len(fields) != 2:
-                    raise ValueError(f"{names_path}: unread line {line.strip()}")
-                names[fields[0]] = fields[1]
-    plain = re.compile(r"(\s*\(INSTANCE )([^\s\"]+)(.*)", re.S)
-    quoted = re.compile(r'(\s*\(INSTANCE )"((?:[^"\\]|\\.)*)"(.*)', re.S)
-    with open(path, errors="replace") as saif, open(out_path, "w") as out:
-        for line in saif:
-            match = quoted.match(line)
-            if match:
-                name = match[2].replace("\\\\/", "/")
-                line = f'{match[1]}"{name}"{match[3]}'
-            else:
-                match = plain.match(line)
-                if match and match[2] in names:
-                    final = names[match[2]].replace("\\", "\\\\").replace('"', '\\"')
-                    line = f'{match[1]}"{final}" {match[2]}{match[3]}'
-            out.write(line)
+def table_totals(path):
+    """Full-load power in W of each level, and of all, from the power table."""
+    totals = {}
+    with open(path, newline="") as table:
+        for row in csv.DictReader(table):
+            if row["group"] == "total" and row["load"] == "full":
+                totals[row["level"]] = float(row["power_mw"]) * 1e-3
+    if "all" not in totals:
+        raise ValueError(f"{path} has no full-load total")
+    return totals
+
+
+def bank_of(name):
+    match = re.match(r"(u_bank\d)/", name)
+    return match[1] if match else None
 
 
 def main():
@@ -81,15 +57,15 @@ def main():
     parser.add_argument("--level", required=True, choices=["greta_bank", "greta_pb"])
     parser.add_argument("--odb")
     parser.add_argument("--spef", help="extracted parasitics; without it they are estimated from placement")
-    parser.add_argument("--activity", default="build/checks/gatesim/greta_pb_full.saif")
-    parser.add_argument("--scope", help="the top's instance in the activity file; by default its root greta_pb "
-                        "or the testbench's greta_pb_tb/dut")
+    parser.add_argument("--instance-power", default="build/checks/gatesim/power/instances_full.tsv",
+                        help="full-load power of every leaf instance, from the power table")
+    parser.add_argument("--table", default="build/checks/gatesim/power/table.csv",
+                        help="the power table, whose full-load total of the level must be spread")
     parser.add_argument("--scale", type=float, default=1.25)
-    parser.add_argument("--min-activity", type=float, default=0.95,
-                        help="least share of register outputs and inputs that the activity file must annotate")
-    parser.add_argument("--names", help="plain names of a simulation netlist against the final netlist's, "
-                        "one pair a line; by default names.tsv or plain/names.tsv beside a SAIF file")
-    parser.add_argument("--block-power", default="build/checks/layout/ir/greta_bank/block_power.txt")
+    parser.add_argument("--tolerance", type=float, default=0.01,
+                        help="largest share by which the power spread may differ from the table's")
+    parser.add_argument("--bank-summary", default="build/checks/layout/ir/greta_bank/summary.json",
+                        help="the bank's own IR-drop result, added to the top's")
     parser.add_argument("--out")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600)
@@ -121,67 +97,55 @@ def main():
     with open(f"signoff/{level}.limits.toml", "rb") as limits:
         share = tomllib.load(limits)["limits"]["ir_drop_pct"]
     bar = share * args.scale
-    summary = {"level": level, "odb": odb, "spef": args.spef, "activity": args.activity,
+    summary = {"level": level, "odb": odb, "instance_power": args.instance_power, "table": args.table,
                "scale": args.scale, "limit_pct": round(bar, 4)}
 
-    try:
-        present = activity_scopes(args.activity)
-    except (OSError, ValueError) as error:
-        failures.append(f"activity can't be read: {error}")
-        finish(summary)
-    # A bank's own activity file serves for every copy, since each access
-    # reaches all four banks
-    top = args.scope
-    if top is None and level == "greta_bank" and "greta_bank" in present:
-        top = "greta_bank"
-    if top is None:
-        found = sorted(path for path in present
-                       if path in ("greta_pb", "greta_pb_tb/dut") or path.endswith("/greta_pb_tb/dut"))
-        if len(found) != 1:
-            failures.append(f"{args.activity} has no scope greta_pb or greta_pb_tb/dut" if not found
-                            else f"{args.activity} has several scopes of the top: {', '.join(found)}")
-            finish(summary)
-        top = found[0]
-    if level == "greta_pb" or top == "greta_bank":
-        scopes = [top]
-    else:
-        scopes = [f"{top}/u_bank{k}" for k in range(4)]
-    for scope in scopes:
-        if scope not in present:
-            failures.append(f"{args.activity} has no scope {scope}")
-    if failures:
-        finish(summary)
-
-    inputs = [odb] + ([args.spef] if args.spef else [])
-    if level == "greta_pb":
-        inputs.append(args.block_power)
-    for path in inputs:
+    for path in (odb, args.instance_power, args.table) + ((args.bank_summary,) if level == "greta_pb" else ()):
         if not os.path.isfile(path):
             failures.append(f"{path} is missing")
     if failures:
         finish(summary)
+    try:
+        instances = read_instances(args.instance_power)
+        totals = table_totals(args.table)
+    except (OSError, ValueError, KeyError) as error:
+        failures.append(f"power can't be read: {error}")
+        finish(summary)
 
-    # A SAIF gets the final database's names, from a renamed simulation
-    # netlist's too
-    activity = args.activity
-    names = args.names
-    if activity.endswith(".saif"):
-        if names is None:
-            beside = [pathlib.Path(activity).with_name("names.tsv"),
-                      pathlib.Path(activity).parent / "plain" / "names.tsv"]
-            names = next((str(path) for path in beside if path.is_file()), None)
-        activity = str(out / "activity.saif")
-        try:
-            normalize_saif(args.activity, names, activity)
-        except (OSError, ValueError) as error:
-            failures.append(f"activity can't be read: {error}")
-            finish(summary)
-        summary["names"] = names
+    # The bank is analysed as the copy that draws most; the top draws its own
+    # cells and SRAMs, and each bank's whole power at that bank's pins
+    banks = {}
+    for name, (cell, watts) in instances.items():
+        bank = bank_of(name)
+        if bank:
+            banks[bank] = banks.get(bank, 0.0) + watts
+    if sorted(banks) != [f"u_bank{k}" for k in range(4)]:
+        failures.append(f"{args.instance_power} lists the banks {', '.join(sorted(banks)) or 'none'}, "
+                        "not u_bank0 to u_bank3")
+        finish(summary)
+    listing = out / "instance_power.txt"
+    with open(listing, "w") as handle:
+        if level == "greta_bank":
+            scope = max(banks, key=banks.get)
+            for name, (cell, watts) in instances.items():
+                if bank_of(name) == scope:
+                    handle.write(f"{name[len(scope) + 1:]}\t{watts:.9g}\n")
+        else:
+            scope = "all"
+            for name, (cell, watts) in instances.items():
+                if bank_of(name) is None:
+                    handle.write(f"{name}\t{watts:.9g}\n")
+            for bank, watts in sorted(banks.items()):
+                handle.write(f"{bank}\t{watts:.9g}\n")
+    if scope not in totals:
+        failures.append(f"{args.table} has no full-load total of {scope}")
+        finish(summary)
+    summary["scope"] = scope
+    summary["table_w"] = totals[scope]
+    summary["banks_w"] = banks
 
-    env = dict(os.environ, LEVEL=level, ODB=odb, SPEF=args.spef or "", ACTIVITY=activity,
-               SCOPES=" ".join(scopes), SCALE=str(args.scale), OUT=str(out), THREADS=str(args.threads),
-               BLOCK_POWER=args.block_power if level == "greta_pb" else "", TMPDIR="/tmp",
-               QT_QPA_PLATFORM="offscreen")
+    env = dict(os.environ, LEVEL=level, ODB=odb, INSTANCE_POWER=str(listing), SCALE=str(args.scale), OUT=str(out),
+               THREADS=str(args.threads), TMPDIR="/tmp", QT_QPA_PLATFORM="offscreen")
     log_path = out / "openroad.log"
     try:
         with open(log_path, "w") as log:
@@ -204,26 +168,23 @@ def main():
         finish(summary)
 
     # Figures of the session
-    scope_power = {}
     taps = {}
     tap_layers = set()
     for line in lines[:-1]:
         words = line.split()
-        if words[0] == "scope" and len(words) == 6:
-            scope_power[words[1]] = float(words[3])
-            coverage = float(words[5])
-            summary.setdefault("scopes", {})[words[1]] = {"power_w": float(words[3]), "roots_annotated": coverage}
-            if coverage < args.min_activity:
-                failures.append(f"{args.activity} annotates {100 * coverage:.1f}% of the register outputs and "
-                                f"inputs of {words[1]}, not {100 * args.min_activity:.0f}%")
+        if words[0] == "listed" and len(words) == 4:
+            summary["listed"] = {"instances": int(words[1]), "power_w": float(words[3])}
         elif words[0] == "taps" and len(words) == 4:
             taps[(words[1], words[2])] = int(words[3])
         elif words[0] == "tap_layer" and len(words) == 4:
             tap_layers.add(words[3])
-        elif words[0] in ("analysed", "supply_v", "analysed_net", "block") and len(words) >= 2:
+        elif words[0] in ("supply_v", "analysed_net") and len(words) >= 2:
             summary.setdefault(words[0], []).append(" ".join(words[1:]))
         else:
             failures.append(f"unread line in {figures_path}: {line}")
+    if "supply_v" not in summary or "listed" not in summary:
+        failures.append(f"{figures_path} lacks the supply or the listed power")
+        finish(summary)
     supply = float(summary["supply_v"][0])
 
     # Supply taps of the top
@@ -235,6 +196,21 @@ def main():
         if tap_layers != {"TopMetal2"}:
             failures.append(f"taps on {', '.join(sorted(tap_layers)) or 'no layer'}, not TopMetal2 alone")
         summary["taps"] = {f"{net} {edge}": count for (net, edge), count in taps.items()}
+
+    # The power that PDNSim spread on each rail, against the table's
+    spread = dict(re.findall(r"^Net\s*:\s*(\S+)\s*\n(?:.*\n)*?^Total power\s*:\s*(\S+) W", text, re.M))
+    expected = args.scale * summary["table_w"]
+    for net in ("VDD", "VSS"):
+        if net not in spread:
+            failures.append(f"no total power for {net} in {log_path}")
+            continue
+        watts = float(spread[net])
+        summary.setdefault("spread_w", {})[net] = watts
+        print(f"{level} {net}: spreads {1e3 * watts:.2f} mW, {args.scale:g} times the table's {scope} "
+              f"{1e3 * summary['table_w']:.2f} mW is {1e3 * expected:.2f} mW")
+        if abs(watts - expected) > args.tolerance * expected:
+            failures.append(f"{net} spreads {1e3 * watts:.2f} mW, not {args.scale:g} times the power table's "
+                            f"{1e3 * summary['table_w']:.2f} mW of {scope} within {100 * args.tolerance:g}%")
 
     # Worst drop of each rail, from PDNSim's report
     reports = re.findall(r"^Net\s*:\s*(\S+).*?^Worstcase IR drop:\s*(\S+) V", text, re.M | re.S)
@@ -255,7 +231,7 @@ def main():
 
     # Both levels' drops add, against the whole limit
     if level == "greta_pb":
-        bank_summary = pathlib.Path(args.block_power).with_name("summary.json")
+        bank_summary = pathlib.Path(args.bank_summary)
         with open("signoff/greta_bank.limits.toml", "rb") as limits:
             whole = (share + tomllib.load(limits)["limits"]["ir_drop_pct"]) * args.scale
         bank_rails = json.loads(bank_summary.read_text()).get("rails", {}) if bank_summary.exists() else {}
@@ -269,14 +245,6 @@ def main():
             if total > whole:
                 failures.append(f"{net} drops {total:.3f}% with the bank's own, over {whole:.2f}%")
 
-    # The bank's power, per copy at full load, for the top's run
-    if level == "greta_bank" and scope_power:
-        with open(out / "block_power.txt", "w") as block:
-            if list(scope_power) == ["greta_bank"]:
-                block.write("".join(f"u_bank{k} {scope_power['greta_bank']:.6g}\n" for k in range(4)))
-            else:
-                for scope, power in scope_power.items():
-                    block.write(f"{scope.rsplit('/', 1)[-1]} {power:.6g}\n")
     finish(summary)
 
 
