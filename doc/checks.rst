@@ -141,7 +141,7 @@ The power check runs the workload at full load, at 25% (``+load=25``) and idle (
 
 ``power.tcl`` then reads the netlists, the typical Liberty of the cells and SRAMs, the top's functional SDC, the top's SPEF and the bank's SPEF at each of ``u_bank0`` to ``u_bank3``, and the SAIF file, and runs ``report_power``. Standard-cell power is the sum of the Sequential, Combinational and Clock groups, without the SRAMs' Macro group. A SPEF line or SAIF pin that matches nothing in the netlist stops the check.
 
-The full-load files stay in ``build/checks/gatesim/`` for the IR-drop analysis: ``greta_pb_full.saif`` with the top at its root (``greta_pb``), and ``greta_bank_full.saif`` with ``u_bank0`` at its root as ``greta_bank``.
+The full-load files stay in ``build/checks/gatesim/``: ``greta_pb_full.saif`` with the top at its root (``greta_pb``), and ``greta_bank_full.saif`` with ``u_bank0`` at its root as ``greta_bank``.
 
 Power breakdown
 ~~~~~~~~~~~~~~~
@@ -158,6 +158,10 @@ Power table
 ``power_table.py`` puts the power check's totals, the breakdown's units and clock-network sections and an estimate of the SRAMs' power into one table, ``power/table.txt`` with ``power/table.csv`` beside it. The rows are by level (top logic, each bank), by unit (each top unit with its glue and clock tree, and each bank's units) and by clock-network section. Each row carries the cell corner that the sta sessions read, the RC corner of the parasitics (nominal for ``6_final.spef``, slow or fast for the flow's scaled copies) and the workload window of each run, from its ``FIGURE load_start_ns`` and ``load_end_ns``. The CSV has one line per row and workload.
 
 The SRAM figures are estimates. The monitor of the top testbench counts the rising edges at each SRAM port's clock inside the window, by the state of the port's ``MEN``, ``WEN`` and ``REN``. Each count is multiplied by the clock pin's ``internal_power`` for that state in the SRAM's Liberty at the same corner, and the SRAM's leakage is added. Address and data pin energy is left out. At the typical corner a 1024x64 write costs 110.9 pJ and a read 91.8 pJ, so at full load (38.25 M writes and as many reads a second) each 1024x64 SRAM draws about 7.8 mW.
+
+This count is the block's one method for the SRAMs. OpenSTA's Macro group in ``report_power`` is not used anywhere: it weighs each clock edge by the product of the separate duty cycles of ``MEN``, ``WEN`` and ``REN``, so it books edges as simultaneous reads and writes, which the design never issues, and it differs from the count by up to 35% for a macro (the trace on run 029's views, in the run records). The block's full-load power is the table's "Full power by level" total: the standard cells of the power check plus the SRAMs by this count.
+
+Beside the rows by level, unit and section, the table gives the SRAMs of each level and each level's whole power (standard cells and SRAMs), and it writes ``power/instances_full.tsv``, the full-load power of every leaf instance: a standard cell's from the breakdown's sta session, an SRAM's from its count. The listing must add up to the table's total of each level within 0.1%. The IR-drop analyses spread exactly this listing.
 
 The table fails when an input is missing or comes from another run: a ``power.json`` without its views, a workload log without its window or SRAM counts, a breakdown whose netlists or activity files are not the power check's, sessions at different corners, or levels that don't add up to the power check's total within 0.1%.
 
@@ -352,11 +356,11 @@ Four checks of our own read the final databases of both levels beside the sign-o
    * - IR drop, bank
      - ``ir-map-greta_bank``
      - ``ir_map_greta_bank``
-     - a rail over 0.75% at 1.25 times full load, activity on under 95% of the register outputs and inputs
+     - a rail over 0.75% at 1.25 times full load, or spread power that differs by over 1% from 1.25 times the power table's full load of the copy analysed
    * - IR drop, top
      - ``ir-map-greta_pb``
      - ``ir_map_greta_pb``
-     - a rail over 1.25% alone or over 2.0% with the bank's own drop, or taps other than three per rail on each of the north and south edges on TopMetal2
+     - a rail over 1.25% alone or over 2.0% with the bank's own drop, spread power that differs by over 1% from 1.25 times the power table's full load of the block, or taps other than three per rail on each of the north and south edges on TopMetal2
    * - Floorplan
      - ``final-floorplan-LEVEL``
      - ``floorplan_final_LEVEL``
@@ -378,9 +382,9 @@ Four checks of our own read the final databases of both levels beside the sign-o
    * - ``truncated_spef``
      - a bank SPEF that ends inside a net (``tests/cases/flat_timing/``)
      - ``ends inside net``
-   * - ``foreign_activity``
-     - activity of another testbench (``tests/cases/foreign_activity.vcd``)
-     - ``has no scope``
+   * - ``sram_left_out``
+     - the power table's instance listing without the ``u_mem2`` SRAM of every bank, given to the bank's analysis
+     - ``not 1.25 times the power table``
    * - ``wide_channel``
      - ``u_bank0`` moved 12 um north on the top's placed database (``tests/cases/wide_channel.tcl``)
      - ``channel below``
@@ -435,9 +439,11 @@ On the final netlists and nominal SPEF of runs 015 and 014, the same reference m
 IR drop
 ~~~~~~~
 
-``scripts/layout/ir_drop.py`` runs PDNSim on one level's final database with its extracted wires, at the typical corner. Cell power comes from the full-load activity of the bench's workload run on the final netlists (``build/checks/gatesim/greta_pb_full.saif``), read at the design's top instance in that file (``greta_pb``, or ``greta_pb_tb/dut`` in a file written by the testbench itself). At least 95% of the register outputs and inputs must carry activity from the file, and sta carries it on through the logic between them. Names come as the final database has them. A quoted name with an escaped divider is unescaped, and a simulation of a renamed netlist is mapped back through the ``names.tsv`` beside its SAIF. SRAM power comes from their Liberty with that activity, so every drop here is an estimate. The bank reads the activity of each of ``u_bank0`` to ``u_bank3`` and is analysed with the copy that draws most. Each copy's power is handed to the top's run, which draws it from that bank's TopMetal1 pins.
+``scripts/layout/ir_drop.py`` runs PDNSim on one level's final database at the typical corner. It reads no Liberty and no activity. Every instance draws the full-load power that the power table lists for it in ``build/checks/gatesim/power/instances_full.tsv`` (Power table, above): a standard cell the figure of the flat sta session on both final netlists with their parasitics and the full-load activity, an SRAM its counted accesses. So the IR analyses and the power table give one full-load power, and it rests on the SRAMs' Liberty as an estimate. The bank is analysed with the copy that draws most. The top draws its own cells and SRAMs, and each bank's whole listed power at that bank's TopMetal1 pins. Names in the listing are the netlist's, and the database's escaped names are matched by dropping the escapes. A listed name that the database lacks stops the check.
 
-PDNSim turns power into current at the supply voltage, so it is given 1.2 V / 1.25 and every current is 1.25 times its full-load value. The drops are then taken against 1.2 V. We don't scale with ``set_pdnsim_inst_power``, because it adds to the power that PDNSim finds itself instead of replacing it.
+Each power is multiplied by 1.25 before it is handed to PDNSim (``set_pdnsim_inst_power``), at a supply of 1.2 V. PDNSim adds that power to any that sta finds, which is why no Liberty is read. It reports the power that it spread on each rail. The check fails when that figure differs from 1.25 times the table's full load of the same scope (``u_bankN`` for the bank, the whole block for the top) by more than 1%. PDNSim prints it to three digits, about 0.2% at these figures.
+
+Release 1.0's analysis read the Liberty and the activity itself, one level at a time. It spread 136.07 mW at full load against the table's 170.07 mW, because the bank's input ports took sta's default activity and OpenSTA weighed the SRAMs' edges by duty cycles. The trace is in the run records and is rerun by ``make ir-power-trace`` on a build where that analysis ran.
 
 The top is fed at its block pins, which are the six taps per rail, and the script counts them. The bank is fed over the whole length of its TopMetal1 supply pins. The top's fingers cross them every 40 um, and the strap between two crossings adds only microvolts.
 
@@ -458,7 +464,7 @@ The top is fed at its block pins, which are the six taps per rail, and the scrip
      - 1.6%
      - 2.0%
 
-Each level writes ``VDD_Metal1.png`` and ``VSS_Metal1.png``, the drop on the cells' rails, and the top also ``VDD_TopMetal1.png`` and ``VSS_TopMetal1.png``, the drop at the banks' supply pins. ``summary.json`` holds the worst drop per rail, the power of each scope and the share of register outputs and inputs that the activity covers.
+Each level writes ``VDD_Metal1.png`` and ``VSS_Metal1.png``, the drop on the cells' rails, and the top also ``VDD_TopMetal1.png`` and ``VSS_TopMetal1.png``, the drop at the banks' supply pins. ``summary.json`` holds the worst drop per rail, the scope analysed, the table's full load of it and the power spread on each rail.
 
 Floorplan
 ~~~~~~~~~
@@ -499,7 +505,7 @@ No SDC of either level limits the slew on clock paths (``set_max_transition -clo
 Runs so far
 ~~~~~~~~~~~
 
-The top has not been routed, so no check has run on all its final inputs. The checks were developed on the databases below. Where the IR figures use a stand-in activity, which toggles only the ports of the top and the banks, they were run with ``--min-activity 0`` and show only that the analysis runs.
+The top has not been routed, so no check has run on all its final inputs. The checks were developed on the databases below, with the options of the time; the IR check has since come to read the power table's listing (IR drop, above). Where the IR figures use a stand-in activity, which toggles only the ports of the top and the banks, they were run with ``--min-activity 0`` and show only that the analysis runs.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Greta-PB integration notes
 ==========================
 
-Greta-PB is delivered as one hard block, ``greta_pb``, 2,250 x 4,509 um as placed in the trial netlist. The outline is fixed at RTL freeze. It contains its four bank partitions already placed (``u_bank0`` at the north to ``u_bank3`` at the south, each a copy of ``greta_bank``), so the chip instantiates ``greta_pb`` once and never sees a bank. Pins and registers are specified in *Greta-PB interface*, and the design and its budgets in *Greta-PB design specification*.
+Greta-PB is delivered as one hard block, ``greta_pb``, 2,250 x 4,508.8 um (the final DEF's die area, 10,144,800 um2, run 030). The outline is fixed at RTL freeze. It contains its four bank partitions already placed (``u_bank0`` at the north to ``u_bank3`` at the south, each a copy of ``greta_bank``), so the chip instantiates ``greta_pb`` once and never sees a bank. Pins and registers are specified in *Greta-PB interface*, and the design and its budgets in *Greta-PB design specification*.
 
 Clocks
 ------

@@ -475,7 +475,7 @@ The first synthesis has A = 0.338 mm² with scan flops, which at 1,950 um gives 
 Top
 ~~~
 
-The top is 2,250 x 4,509 um. The width is the bank's 2,130 um plus gutters of 60 um on the west and east. The height is a top-logic band of 700 um along the north edge, then the four banks with a 30 um channel above each, and the core margins: 700 + 4 x 919 + 4 x 30 plus 12 um = 4,509 um, twice the width (run 008). The banks are stacked unmirrored, bank 0 first.
+The top is 2,250 x 4,508.8 um. The width is the bank's 2,130 um plus gutters of 60 um on the west and east. The height is a top-logic band of 700 um along the north edge, then the four banks with a 30 um channel above each, and the core margins: 700 + 4 x 919.2 + 4 x 30 plus 12 um = 4,508.8 um, twice the width (run 008; the outline of every final DEF since, 10,144,800 um2). The banks are stacked unmirrored, bank 0 first.
 
 ``u_qtab`` (702.83 x 136.97 um) sits at the band's north-west corner near the enqueue logic, and ``u_nptr`` (685.49 x 385.37 um) at its north-east corner near the dequeue logic and its pointer chase. Both are unflipped, so their pins face south into the band. The AXI and test pins lie on the north edge between them.
 
@@ -608,4 +608,4 @@ The list protocol and the pipeline that reads and writes it are model-checked in
 Status
 ------
 
-The RTL is frozen at commit ``3bf2152``, after the auditor's access to port B under one-word traffic (review row S12). Since then the auditor's walk reads the queue view through a registered one-hot select (the setup miss of run 016), and the AXI slave answers SLVERR in the core-reset window (review row S13). The trunk gate and the ingress sleep (section Trunk gate and ingress sleep, review rows P1 to P5) are in the RTL since commit ``cca4a1c``, with the top bench brought to the sender rule, and the clock gates of the top's enable registers are in synthesis. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit message, and the outline of the top (2,250 x 4,509 um) and the bank's pins are fixed. Since then the banks' reset flops run on the bank trunk, beside their banks, and the trunk enable reads a copy of its own on ``clk`` (commits ``2c3098a`` and ``04e81cd``), for the setup miss that flat timing of run 021 found on the banks' reset (section Trunk gate and ingress sleep).
+The RTL is frozen at commit ``3bf2152``, after the auditor's access to port B under one-word traffic (review row S12). Since then the auditor's walk reads the queue view through a registered one-hot select (the setup miss of run 016), and the AXI slave answers SLVERR in the core-reset window (review row S13). The trunk gate and the ingress sleep (section Trunk gate and ingress sleep, review rows P1 to P5) are in the RTL since commit ``cca4a1c``, with the top bench brought to the sender rule, and the clock gates of the top's enable registers are in synthesis. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit message, and the outline of the top (2,250 x 4,508.8 um) and the bank's pins are fixed. Since then the banks' reset flops run on the bank trunk, beside their banks, and the trunk enable reads a copy of its own on ``clk`` (commits ``2c3098a`` and ``04e81cd``), for the setup miss that flat timing of run 021 found on the banks' reset (section Trunk gate and ingress sleep).

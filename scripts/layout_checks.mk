@@ -49,6 +49,13 @@ ir-map-%:
 	python3 scripts/layout/ir_drop.py --level $* --odb $(FINAL_ODB_$*) --instance-power $(IR_POWER) \
 	  --table $(POWER_TABLE) --bank-summary $(LAYOUT_OUT)/ir/greta_bank/summary.json --out $(LAYOUT_OUT)/ir/$*
 
+# Trace of the power that release 1.0's IR-drop analyses spread against the
+# power table, term by term. It is a report, not a check, and needs a build
+# on which release 1.0's IR check left its normalised activity.
+.PHONY: ir-power-trace
+ir-power-trace:
+	python3 scripts/layout/ir_power_trace.py --out $(LAYOUT_OUT)/ir_trace
+
 final-floorplan:
 	@status=0; \
 	$(MAKE) --no-print-directory -f $(LAYOUT_MK) final-floorplan-greta_bank || status=1; \
