@@ -94,12 +94,19 @@ $(HANDOFF_POWER)/power.json: build/greta_pb/6_final.v build/greta_bank/6_final.v
   build/greta_bank/6_final.spef
 	$(call handoff_rerun,scripts/gatesim.mk,gatesim-power)
 
-$(HANDOFF_IR)/greta_bank/summary.json: build/greta_bank/6_final.odb build/greta_bank/6_final.spef \
-  $(HANDOFF_POWER)/power.json
+# The breakdown and the table follow the power check; the IR-drop analyses
+# spread the table's instance listing
+$(HANDOFF_POWER)/breakdown.json: $(HANDOFF_POWER)/power.json
+	$(call handoff_rerun,scripts/gatesim.mk,gatesim-power-breakdown)
+
+$(HANDOFF_POWER)/table.csv: $(HANDOFF_POWER)/breakdown.json
+	$(call handoff_rerun,scripts/gatesim.mk,gatesim-power-table)
+
+$(HANDOFF_IR)/greta_bank/summary.json: build/greta_bank/6_final.odb $(HANDOFF_POWER)/table.csv
 	$(call handoff_rerun,scripts/layout_checks.mk,ir-map-greta_bank)
 
-$(HANDOFF_IR)/greta_pb/summary.json: build/greta_pb/6_final.odb build/greta_pb/6_final.spef \
-  $(HANDOFF_POWER)/power.json $(HANDOFF_IR)/greta_bank/summary.json
+$(HANDOFF_IR)/greta_pb/summary.json: build/greta_pb/6_final.odb $(HANDOFF_POWER)/table.csv \
+  $(HANDOFF_IR)/greta_bank/summary.json
 	$(call handoff_rerun,scripts/layout_checks.mk,ir-map-greta_pb)
 
 # One map per rail of each level's cell rails (Metal1), and at the top also
