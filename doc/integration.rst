@@ -65,7 +65,7 @@ Signal pins are on Metal3 on the west and east edges and on Metal4 on the north 
 
 Supply enters through three taps per rail (VDD, VSS) on TopMetal2 on the north edge and three on the south edge, each 25 x 10 um, and the chip grid must connect all twelve. The block spends the whole static IR-drop limit of 2% per rail at 1.25 times full-load power inside itself, measured from these taps, so the chip's own drop up to the taps comes on top of it and is the chip's to budget.
 
-In the release run (run 029) the block draws 91.95 mW in standard cells at full load at typical, and its SRAMs 70.85 mW by OpenSTA's power report or 78.12 mW by the power check's own count of SRAM clock edges, both estimates from their Liberty (the hand-off table ``greta_pb_power_ir.rst`` gives the first, 162.79 mW in all). The higher sum, 170.07 mW, is used here. At 1.25 times that, 212.6 mW at 1.2 V, each rail carries 177 mA, or 29.5 mA per tap if the six taps of a rail share it evenly; how the current divides between the taps was not measured. The static drop measured from the taps at 1.25 times full load is 0.687% on VDD and 0.585% on VSS, the top's own grid and the bank's added, against the 2% limit (``make ir-map``). That analysis draws 136.07 mW in all, less than the power figure above, a difference that was not traced; scaled to the higher power, the drops would be about 0.86% and 0.73%. Either way more than half of the block's 2% is unused, but the specification does not pass it to the chip: the chip's drop up to the taps stays the chip's own budget.
+In the release run (run 030) the block draws 170.07 mW at full load at typical: 91.95 mW in standard cells and 78.12 mW in its SRAMs, whose figure is an estimate from their Liberty (the energy of each clock edge at the state of the port's enables, times the edges counted in the power check's window, plus leakage; *Greta-PB checks*, Power table). The hand-off table ``greta_pb_power_ir.rst`` gives the same figures. At 1.25 times that, 212.6 mW at 1.2 V, each rail carries 177 mA, or 29.5 mA per tap if the six taps of a rail share it evenly; how the current divides between the taps was not measured. The IR-drop analyses spread that power, instance by instance (PDNSim reports 213.00 mW spread, against 1.25 times 170.07 mW, 212.59 mW), and the static drop measured from the taps is 0.728% on VDD and 0.605% on VSS, the top's own grid and the bank's added, against the 2% limit (``make ir-map``). More than half of the block's 2% is unused, but the specification does not pass it to the chip: the chip's drop up to the taps stays the chip's own budget.
 
 Hand-off views
 --------------
@@ -83,79 +83,79 @@ Hand-off views
    * - ``greta_bank.lef``
      - Abstract of the bank: pins, obstructions on Metal1 to TopMetal1, and the antenna areas of every signal pin
      - ``build/handoff/greta_bank/``
-     - run 029
+     - run 030
    * - ``greta_bank_slow.lib``, ``greta_bank_typ.lib``, ``greta_bank_fast.lib``
      - Timing model of the bank at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
      - ``build/handoff/greta_bank/``
-     - run 029
+     - run 030
    * - ``greta_bank.gds``
      - Layout of the bank
      - ``build/handoff/greta_bank/``
-     - run 029
+     - run 030
    * - ``greta_bank.v``
      - Final netlist of the bank, with scan, without filler cells
      - ``build/handoff/greta_bank/``
-     - run 029
+     - run 030
    * - ``greta_bank_typ.spef``, ``greta_bank_slow.spef``, ``greta_bank_fast.spef``
      - Parasitics of the bank at nominal RC, and at 1.12 and 0.88 times the nominal wire capacitance
      - ``build/handoff/greta_bank/``
-     - run 029
+     - run 030
    * - ``greta_bank_func.sdc``, ``greta_bank_shift.sdc``, ``greta_bank_bist.sdc``
      - Constraints of the bank by mode
      - ``build/handoff/greta_bank/``
-     - run 029
+     - run 030
    * - ``greta_bank_ir_vdd.png``, ``greta_bank_ir_vss.png``
      - Static IR drop of the bank's Metal1 rails at 1.25 times full-load power
      - ``build/handoff/greta_bank/``
-     - run 029
+     - run 030
    * - ``greta_pb.lef``
      - Abstract of the block for the chip: pins, the supply taps on TopMetal2, obstructions on Metal1 to TopMetal2, and the antenna areas of every signal pin
      - ``build/handoff/greta_pb/``
-     - run 029
+     - run 030
    * - ``greta_pb_slow.lib``, ``greta_pb_typ.lib``, ``greta_pb_fast.lib``
      - Timing model of the block at the three corners, built on the banks' models of the same corner
      - ``build/handoff/greta_pb/``
-     - run 029
+     - run 030
    * - ``greta_pb.gds``
      - Layout of the block, with the bank's layout merged in
      - ``build/handoff/greta_pb/``
-     - run 029
+     - run 030
    * - ``greta_pb.v``
      - Final netlist of the block, in which the four banks are cells of type ``greta_bank``
      - ``build/handoff/greta_pb/``
-     - run 029
+     - run 030
    * - ``greta_pb_with_banks.v``
      - The same netlist followed by the bank's final netlist, so that it holds the module ``greta_bank``
      - ``build/handoff/greta_pb/``
-     - run 029
+     - run 030
    * - ``greta_pb.def``
      - Routed DEF of the block
      - ``build/handoff/greta_pb/``
-     - run 029
+     - run 030
    * - ``greta_pb_typ.spef``, ``greta_pb_slow.spef``, ``greta_pb_fast.spef``
      - Parasitics of the nets of the block outside the banks, at the same three RC corners as the bank's
      - ``build/handoff/greta_pb/``
-     - run 029
+     - run 030
    * - ``greta_pb_func.sdc``, ``greta_pb_shift.sdc``, ``greta_pb_bist.sdc``
      - Constraints of the block by mode
      - ``build/handoff/greta_pb/``
-     - run 029
+     - run 030
    * - ``greta_pb_ir_vdd.png``, ``greta_pb_ir_vss.png``
      - Static IR drop of the top's Metal1 rails at 1.25 times full-load power, with every bank drawing its own power
      - ``build/handoff/greta_pb/``
-     - run 029
+     - run 030
    * - ``greta_pb_ir_vdd_bank_pins.png``, ``greta_pb_ir_vss_bank_pins.png``
      - The same analysis on TopMetal1, which shows the drop at the banks' supply pins
      - ``build/handoff/greta_pb/``
-     - run 029
+     - run 030
    * - ``greta_pb_power_ir.rst``
-     - Table of the standard-cell power at idle, 25% load and full load, and of the worst drop of each rail at each level and of both levels added
+     - Table of the standard-cell power at idle, 25% load and full load with the SRAMs' and the total beside it, of the worst drop of each rail at each level and of both levels added, of the power each analysis spread against the power table, and of the supply current per tap
      - ``build/handoff/greta_pb/``
-     - run 029
+     - run 030
    * - ``SHA256SUMS``
      - Checksum of every file above
      - ``build/handoff/``
-     - run 029
+     - run 030
 
 The GDS, netlists, SPEF and DEF are the flow's final files, copied under new names. The SPEF of the top holds only the top's own nets, so a flat timing run of ``greta_pb_with_banks.v`` reads the bank's SPEF once for each of ``u_bank0`` to ``u_bank3``. The slow and fast SPEF differ from the typical one only in their capacitance unit, which the extraction scales for each corner.
 
@@ -167,7 +167,7 @@ The constraints by mode differ from the sign-off constraints of the repository i
 
 The files need no helper. Read back into OpenSTA with the final netlist of run 015 and its extraction scaled to the slow corner, the functional SDC gives the worst setup slack that sign-off reported for that top in run 016 (-0.34 ns). Because the register is chosen on each build, the SDC is valid only with the netlist and SPEF of the same run. The written reason for each exception is kept in the sign-off constraints, not in the hand-off SDC.
 
-The IR maps and the power table come from the project's own checks: the gate-level power check (``make gatesim-power``) and the IR-drop check (``make ir-map``). The IR-drop check analyses each level at 1.25 times full-load power, the top with each bank drawing the power of the bank's own run, and adds the bank's worst drop to the top's for each rail. ``make handoff`` runs these checks again only when a final view is newer than their results. A check that misses its limit still leaves its figures, and the table shows the miss.
+The IR maps and the power table come from the project's own checks: the gate-level power check (``make gatesim-power``) and the IR-drop check (``make ir-map``). The IR-drop check analyses each level at 1.25 times full-load power, with every instance drawing the power that the power table lists for it and the top drawing each bank's listed power at the bank's pins, and adds the bank's worst drop to the top's for each rail. It fails when the power spread is more than 1% off the table's. ``make handoff`` runs these checks again only when a final view is newer than their results. A check that misses its limit still leaves its figures, and the table shows the miss.
 
 Every view is checked as it is collected, and a view that is missing, empty or does not name its design (``MACRO greta_pb`` in the LEF, ``*DESIGN "greta_pb"`` in the SPEF, ``module greta_pb`` in the netlist, for example) stops ``make handoff`` with a message that names the file. ``make handoff-faults``, which ``make handoff`` runs before it collects the views, shows that these checks stop on a missing SPEF, an empty Liberty file, the bank's netlist given as the top's, and an IR-drop summary that lacks a rail.
 
@@ -184,7 +184,7 @@ The 14 SRAMs are tested by the block's own memory BIST, started and read through
 4. Read ``STATUS.BIST_FAIL`` (bit 18) and ``BIST_RESULT``: bits 3 to 0 name a failing bank, bit 4 the next-pointer memory and bit 5 the queue table.
 5. Clear ``IRQ_STATUS.BIST`` by writing 1 to it. The queues are empty (``FREE_COUNT`` 1,024) and traffic has resumed; configuration and counters kept their values.
 
-The final netlists of both levels pass this test in simulation, and a stuck bit planted in one macro model of each kind is reported in the matching ``BIST_RESULT`` bit (own checks ``gatesim-bist-greta_bank`` and ``gatesim-bist-greta_pb``, run 029).
+The final netlists of both levels pass this test in simulation, and a stuck bit planted in one macro model of each kind is reported in the matching ``BIST_RESULT`` bit (own checks ``gatesim-bist-greta_bank`` and ``gatesim-bist-greta_pb``, run 030).
 
 What the chip must guarantee
 ----------------------------
@@ -224,7 +224,7 @@ The block is signed off with the following budgets at its pins, and the chip mus
      - 10 ns
      - 25 MHz test clock
 
-The budgets count from the clock edge as it reaches the block's port registers, that is after the block's own clock tree, and not from the edge at the ``clk`` pin. The tree is deep, because the top's registers are balanced to the banks' flops. In the released top's Liberty models (run 029) the clock-tree path from ``clk`` runs from 2.10 to 5.57 ns at slow, 1.32 to 3.50 ns at typical and 0.88 to 2.39 ns at fast (``min_clock_tree_path`` to ``max_clock_tree_path``, rising edge), and from ``axi_clk`` from 5.26 to 5.35 ns, 3.27 to 3.34 ns and 2.22 to 2.26 ns; which registers set the short end on ``clk`` was not traced. An output such as ``out_valid`` appears 6.1 to 7.4 ns after the edge at the pin at slow, over the model's range of output load. The chip must therefore time the block with its Liberty model, whose arcs include the insertion delay (also given as ``max_clock_tree_path`` and ``min_clock_tree_path``), or advance the block's clock by that delay in its own tree. The budgets in the table hold only in that frame.
+The budgets count from the clock edge as it reaches the block's port registers, that is after the block's own clock tree, and not from the edge at the ``clk`` pin. The tree is deep, because the top's registers are balanced to the banks' flops. In the released top's Liberty models (run 030) the clock-tree path from ``clk`` runs from 2.10 to 5.57 ns at slow, 1.32 to 3.50 ns at typical and 0.88 to 2.39 ns at fast (``min_clock_tree_path`` to ``max_clock_tree_path``, rising edge), and from ``axi_clk`` from 5.26 to 5.35 ns, 3.27 to 3.34 ns and 2.22 to 2.26 ns; which registers set the short end on ``clk`` was not traced. An output such as ``out_valid`` appears 6.1 to 7.4 ns after the edge at the pin at slow, over the model's range of output load. The chip must therefore time the block with its Liberty model, whose arcs include the insertion delay (also given as ``max_clock_tree_path`` and ``min_clock_tree_path``), or advance the block's clock by that delay in its own tree. The budgets in the table hold only in that frame.
 
 Every input is assumed to be driven by an ``sg13g2_buf_4`` and every output to see 20 fF. ``out_valid`` has no backpressure, so the egress side must take a beat in every cycle in which it is high.
 
@@ -234,9 +234,8 @@ Known departures and open items
 Each of these is also listed, with its run, in the README.
 
 - The SRAMs are timed and their power taken from the kit's Liberty views, and they are placed and routed from its LEF abstracts. Every figure that rests on them (timing at the macro pins, the SRAMs' 78.12 mW, the IR drop that follows) is an estimate.
-- Antennas: the block passes sign-off's antenna check, and the project's stricter copy of the kit's deck (``doc/checks.rst``) finds no gate over 1.1 times the ratio limit. Six gates stand between 200 and 220 on the release run's layout: two at 208.2 on Metal2 in the bank's layout, so in each of the four banks, two at 201.4 on Metal5 and two at 200.5 on Metal3 in the top's own (run 029). The SRAMs' and the banks' input pins each have an antenna diode beside them.
-- Margins are thin at the fast corner: hold +0.054 ns at the top and +0.030 ns in the bank (sign-off, run 029). The chip's own hold margin at the block's pins comes from the Liberty models, which the chip must use.
-- The top's tree stage estimates the banks' clock about 0.95 ns later than extraction reads it, so the routed top misses hold on ``out_data`` from the banks until the first ECO round repairs it, with about 980 hold buffers (run 029). The release views include those buffers.
+- Antennas: the block passes sign-off's antenna check, and the project's stricter copy of the kit's deck (``doc/checks.rst``) finds no gate over 1.1 times the ratio limit. Six gates stand between 200 and 220 on the release run's layout: two at 208.2 on Metal2 in the bank's layout, so in each of the four banks, two at 201.4 on Metal5 and two at 200.5 on Metal3 in the top's own (run 030). The SRAMs' and the banks' input pins each have an antenna diode beside them.
+- Margins are thin at the fast corner: hold +0.054 ns at the top and +0.030 ns in the bank (sign-off, run 030). The chip's own hold margin at the block's pins comes from the Liberty models, which the chip must use.
+- The top's tree stage estimates the banks' clock about 0.95 ns later than extraction reads it, so the routed top misses hold on ``out_data`` from the banks until the first ECO round repairs it, with about 980 hold buffers (run 030). The release views include those buffers.
 - The AXI slave can complete a transfer at the first or second ``axi_clk`` edge after ``rst_n`` is asserted; it answers SLVERR with read data 0 and has no effect (*Greta-PB interface*, resets). The window stays, because clearing the slave from the core's reset would let one domain's reset clear the other's flops asynchronously.
-- The full-load power that the IR-drop check draws (136.07 mW) is below the power check's (170.07 mW); scaled to the higher figure the drop stays under 0.9% (Pins and supply).
 - The hand-off SDC names, for each port budget, a register of the same build, so it is valid only with the netlist and SPEF of the same run (Hand-off views).

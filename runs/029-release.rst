@@ -125,3 +125,8 @@ Hand-off
 
 ``make -j 4 handoff`` on this build, after ``make signoff``: status 0, 70.7 s. It wrote the top's abstract (LEF and the Liberty at slow, typical and fast, a session each), the constraints of both levels by mode, the IR maps and the power and IR table, and copied every view into ``build/handoff/greta_bank/`` and ``build/handoff/greta_pb/`` with ``SHA256SUMS``. Its fault cases ``missing_spef``, ``empty_liberty``, ``foreign_netlist`` and ``rail_lost`` were each detected. In the top's Liberty the clock-tree path from ``clk`` runs from 2.10 to 5.57 ns at slow, 1.32 to 3.50 ns at typical and 0.88 to 2.39 ns at fast, and from ``axi_clk`` from 5.26 to 5.35, 3.27 to 3.34 and 2.22 to 2.26 ns.
 
+
+Correction
+----------
+
+The IR figures above are not at 1.25 times the block's full-load power: this run's analyses spread 136.07 mW where the power table gives 170.07 mW. The difference was traced afterwards on this run's views (``029-ir-power-trace``): the bank's input ports had no activity in the bank's own analysis, the top's analysis lacked the banks' pin loads, and OpenSTA's SRAM figure weighs clock edges by a product of duty cycles. Release 1.0.1 (run 030) spreads the table's power and gives the maps at the stated load. The hand-off table of this run, which gave OpenSTA's SRAM power (70.85 mW) beside the standard cells, is replaced by run 030's.

@@ -339,3 +339,21 @@ Slack in ns at slow_1p08V_125C in the functional mode. Placed runs have ideal cl
      - 0
      - 0
      - 640,370
+   * - 030-release
+     - greta_bank
+     - clean ``make signoff`` at ``5ccc48b``: SIGNOFF PASS, and with the release bars; release 1.0.1, run 029's layout and figures
+     - +0.806
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 432,320
+   * - 030-release
+     - greta_pb
+     - clean ``make signoff`` at ``5ccc48b``: SIGNOFF PASS, and with the release bars; every own check passes, the IR maps spread the power table's full load; release 1.0.1
+     - +0.127
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 640,370

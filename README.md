@@ -2,58 +2,61 @@
 
 Greta-PB is the shared cell buffer of a ten-port industrial Ethernet switch (eight 1 GbE ports, two 2.5 GbE uplinks), in IHP SG13G2 at 100 MHz. It holds 1,024 cells of 64 bytes in 40 output queues. Every cell is striped over four banks, and each bank stores its 128-bit slice as two interleaved SEC-DED codewords in three SRAMs, so single upsets and adjacent double upsets are corrected. The top keeps the queue lists in a parity-protected next-pointer memory, with head, tail and count in flops, and a background auditor cuts damaged lists and returns leaked cells. Configuration, error counters, interrupt and memory test are on AXI4-Lite.
 
-The block is built at two levels: the bank partition `greta_bank`, hardened once and placed four times, and the top `greta_pb`, 2,250 x 4,509 um.
+The block is built at two levels: the bank partition `greta_bank`, hardened once and placed four times, and the top `greta_pb`, 2,250 x 4,508.8 um.
 
-<img src="runs/greta_pb-final.png" width="160" alt="greta_pb routed (run 029): the top band with the queue table (north-west) and next-pointer memory (north-east) above four stacked banks">
+<img src="runs/greta_pb-final.png" width="160" alt="greta_pb routed (run 030): the top band with the queue table (north-west) and next-pointer memory (north-east) above four stacked banks">
 
-The picture is the routed top of run 029.
+The picture is the routed top of run 030.
 
 ## Status
 
-**Release 1.0 is commit `1c65521`, signed off at both levels.** Its `make signoff`, run once from a clean checkout (run 029), gives SIGNOFF PASS at `greta_bank` and at `greta_pb`, every own check passes on its final views and every fault case is detected; `signoff/pending` is empty. `signoff run --release` on the same build gives SIGNOFF PASS at both levels (29 and 30 checks passed). `make handoff` on that build then wrote every hand-off view of both levels under `build/handoff/` in 71 s, after its own fault cases had stopped it on a missing SPEF, an empty Liberty file, a foreign netlist and an IR summary without a rail (`doc/integration.rst`, Hand-off views). The commits after `1c65521` change run records, documents and the variable name under which the strict antenna check reads its GDS, not the design or the flow.
+**Release 1.0.1 is commit `5ccc48b`, signed off at both levels.** Its `make signoff`, run once from a clean checkout (run 030), gives SIGNOFF PASS at `greta_bank` and at `greta_pb` with run 029's sign-off figures to the last digit, every own check passes on its final views, the new check that the IR-drop analyses spread the power table's full load among them, and every fault case is detected; `signoff/pending` is empty. `signoff run --release` on the same build gives SIGNOFF PASS at both levels (29 and 30 checks passed). `make handoff` on that build then wrote every hand-off view of both levels under `build/handoff/` (`doc/integration.rst`, Hand-off views).
 
-Figures come from the runs that they name, each recorded under `runs/` with its commit. Run 029 is a clean `make signoff` of commit `1c65521`: a fresh clone, an empty `build/`, every stage at 4 threads. Bench figures are sign-off's bench check in run 029, on the RTL and bench of that commit.
+Release 1.0.1 corrects one deliverable of release 1.0 (commit `1c65521`, run 029): its IR maps spread 136.07 mW at full load, not 1.25 times the block's full-load power. The trace (`runs/029-ir-power-trace.rst`) found the bank's input ports without activity in the bank's own analysis and OpenSTA's SRAM power weighed by duty cycles. The analyses now spread the power table's listing, instance by instance, and fail when the power spread is off by more than 1%. The RTL, the testbench, the constraints, the floorplan and the flow's stages are those of release 1.0, so the layout is run 029's. The commits after `5ccc48b` change run records, documents, the trace script and the hand-off's make dependencies, not the design, the flow or a check.
+
+Figures come from the runs that they name, each recorded under `runs/` with its commit. Run 030 is a clean `make signoff` of commit `5ccc48b`: a fresh clone, an empty `build/`, every stage at 4 threads. Bench figures are sign-off's bench check in run 030, on the RTL and bench of that commit.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, bank | 10 ns, slow corner, every mode | setup +0.80595 ns, hold +0.030135 ns (sign-off; the flow's final figures are equal) | run 029 |
-| Core clock, top | 10 ns, slow corner, every mode | setup +0.12706 ns, hold +0.054163 ns (sign-off; the flow's final figures are equal within 1 ps) | run 029 |
-| Flat timing, both levels' netlists and parasitics | setup and hold at least 0 | setup +0.127 ns at slow, hold +0.030 ns at fast | run 029 (`make flat-timing`) |
-| Clock-pin slew at typical | 150 ps | passes in sign-off at both levels | run 029 |
-| Port skew | 0.5 ns in `func` and `bist`, 1.2 ns in `shift` | passes in sign-off's clocks check, 24 of 24 items | run 029 |
-| Sustained cell accesses | at least 99 M/s | 100.03 M/s | bench `saturate`, run 029 |
-| Full load, 65-byte frames on all ports | 76.5 M accesses/s | 76.53 M/s, no backlog | bench `workload`, run 029 |
-| Dequeue latency without contention | at most 9 cycles | 7 on the RTL and on the final netlists | bench `latency`, `make gatesim-latency`, run 029 |
-| Idle power, standard cells | at most 15% of full load | 12.2% (of 91.95 mW, typical) | `make gatesim-power`, run 029 |
-| Power at 25% load | at most 45% of full load | 38.4% | `make gatesim-power`, run 029 |
-| Data macro enables | one per access | each of the 12 data macros in exactly its 9,944 access cycles | `make gatesim-enables`, run 029 |
-| Memory test | passes, and reports planted faults | clean at both levels; 2 planted stuck bits in the bank and 4 at the top each reported | `make gatesim-bist-greta_bank`, `make gatesim-bist-greta_pb`, run 029 |
-| Static IR drop at 1.25 times full load | 2% per rail, shared by the levels | top with the bank's own drop added: 0.687% (VDD) and 0.585% (VSS); bank alone 0.173% and 0.123% | `make ir-map`, run 029 |
-| Antennas, strict deck (ratio 220 allowed against 200) | no gate over 220 | none over 220; six over 200: 208.2 (bank, Metal2), 201.4 (top, Metal5), 200.5 (top, Metal3) | `make antenna-strict`, run 029 |
-| Scan | every scan flop on a chain | bank 3,089 of 3,089 in 4 chains, top 15,570 of 15,570 in 20 chains, each shifted | `make gatesim-scan-greta_bank`, `make gatesim-scan-greta_pb`, run 029 |
-| Bank die area | at most 2,000,000 um2 | 1,957,900 um2 | run 029 |
-| Top die area | at most 10,350,000 um2 | 10,145,250 um2 (2,250 x 4,509 um, aspect 2.00) | run 029 |
-| Bank utilization | 52% | 54.1% with the tree, repair and hold buffers (432,320 um2 of cells) | run 029 |
-| Channels between partitions | at most 30 um | 30 um | run 029 |
-| Cells, bank | 14,500 estimated, 29,000 at most | 15,660 after synthesis | run 029 |
-| Cells, top's own logic | 16,000 estimated, 32,000 at most | 29,009 after synthesis | run 029 |
+| Core clock, bank | 10 ns, slow corner, every mode | setup +0.80595 ns, hold +0.030135 ns (sign-off; the flow's final figures are equal) | run 030 |
+| Core clock, top | 10 ns, slow corner, every mode | setup +0.12706 ns, hold +0.054163 ns (sign-off; the flow's final figures are equal within 1 ps) | run 030 |
+| Flat timing, both levels' netlists and parasitics | setup and hold at least 0 | setup +0.127 ns at slow, hold +0.030 ns at fast | run 030 (`make flat-timing`) |
+| Clock-pin slew at typical | 150 ps | passes in sign-off at both levels | run 030 |
+| Port skew | 0.5 ns in `func` and `bist`, 1.2 ns in `shift` | passes in sign-off's clocks check, 24 of 24 items | run 030 |
+| Sustained cell accesses | at least 99 M/s | 100.03 M/s | bench `saturate`, run 030 |
+| Full load, 65-byte frames on all ports | 76.5 M accesses/s | 76.53 M/s, no backlog | bench `workload`, run 030 |
+| Dequeue latency without contention | at most 9 cycles | 7 on the RTL and on the final netlists | bench `latency`, `make gatesim-latency`, run 030 |
+| Full-load power | (reported) | 170.07 mW at typical: standard cells 91.95 mW, SRAMs 78.12 mW by their counted accesses (an estimate from their Liberty) | `make gatesim-power-table`, run 030 |
+| Idle power, standard cells | at most 15% of full load | 12.2% (of 91.95 mW, typical) | `make gatesim-power`, run 030 |
+| Power at 25% load | at most 45% of full load | 38.4% | `make gatesim-power`, run 030 |
+| Data macro enables | one per access | each of the 12 data macros in exactly its 9,944 access cycles | `make gatesim-enables`, run 030 |
+| Memory test | passes, and reports planted faults | clean at both levels; 2 planted stuck bits in the bank and 4 at the top each reported | `make gatesim-bist-greta_bank`, `make gatesim-bist-greta_pb`, run 030 |
+| Static IR drop at 1.25 times full load | 2% per rail, shared by the levels | top with the bank's own drop added: 0.728% (VDD) and 0.605% (VSS); bank alone 0.188% and 0.122%; the analyses spread 213.00 mW at the top and 44.30 mW in the bank, against 1.25 times the power table's 170.07 and 35.41 mW | `make ir-map`, run 030 |
+| Antennas, strict deck (ratio 220 allowed against 200) | no gate over 220 | none over 220; six over 200: 208.2 (bank, Metal2), 201.4 (top, Metal5), 200.5 (top, Metal3) | `make antenna-strict`, run 030 |
+| Scan | every scan flop on a chain | bank 3,089 of 3,089 in 4 chains, top 15,570 of 15,570 in 20 chains, each shifted | `make gatesim-scan-greta_bank`, `make gatesim-scan-greta_pb`, run 030 |
+| Bank die area | at most 2,000,000 um2 | 1,957,900 um2 | run 030 |
+| Top die area | at most 10,350,000 um2 | 10,144,800 um2: the final DEF's die, 2,250.0 x 4,508.8 um, aspect 2.00 (sign-off's `die_area_um2`, which `runs/signoff.csv` rounds to 1.01448e+07) | run 030 |
+| Bank utilization | 52% | 54.4% by the final floorplan check, with the tree, repair and hold buffers (sign-off's cell area 432,320 um2) | `make final-floorplan`, run 030 |
+| Channels between partitions | at most 30 um | 30 um | run 030 |
+| Cells, bank | 14,500 estimated, 29,000 at most | 15,660 after synthesis | run 030 |
+| Cells, top's own logic | 16,000 estimated, 32,000 at most | 29,009 after synthesis | run 030 |
 
 ## What is closed and what is open
 
 Closed:
 
 - The specification, interface, review table (`doc/design_review.rst`, rows R1 to S13 and P1 to P5), integration notes (`doc/integration.rst`), protocol models (`make model`) and verification status (`doc/verification.rst`).
-- The RTL. Both testbenches pass. In run 029's sign-off, coverage is 98.2% of lines and 96.1% of branches at the top (bank 100% and 96.1%), and mutants are caught at 27 of 30 and 19 of 20 at the top (bank 29 of 30 and 16 of 20); `doc/verification.rst` gives the survivors. CI runs lock, design, bench, coverage and mutants at both levels.
+- The RTL. Both testbenches pass. In run 030's sign-off, coverage is 98.2% of lines and 96.1% of branches at the top (bank 100% and 96.1%), and mutants are caught at 27 of 30 and 19 of 20 at the top (bank 29 of 30 and 16 of 20); `doc/verification.rst` gives the survivors. CI runs lock, design, bench, coverage and mutants at both levels.
 - The flow of both levels from RTL to GDS: scan stitching by Liberty scan definition, the bank trunk behind its gate, leaf nets split by span, estimates and routing timed at each corner's RC, antenna diodes at the banks' pins and at the top's SRAM inputs, two ECO rounds on the extracted database, and the hand-off views (`make handoff`).
-- Sign-off at both levels in one clean `make signoff` (run 029), with every own check passing on its final views: scan shift through the bank's 4 chains and the top's 20 (15,570 scan flops, the banks' included), four-state simulation, dequeue latency, macro enables, memory test with planted faults, standard-cell power with its breakdown and table, flat timing, IR drop, the floorplan and scan targets and the strict antenna deck at both levels; all 16 fault cases are detected.
-- Run 027, the clean run of the commit before (`c6fde0d`), also passed sign-off at both levels; its own checks failed on the strict antenna deck at the top, which commit `1c65521` fixed (runs 028 and 029).
+- Sign-off at both levels in one clean `make signoff` (run 030), with every own check passing on its final views: scan shift through the bank's 4 chains and the top's 20 (15,570 scan flops, the banks' included), four-state simulation, dequeue latency, macro enables, memory test with planted faults, standard-cell power with its breakdown and table, flat timing, IR drop with the power it spreads held to the table's, the floorplan and scan targets and the strict antenna deck at both levels; all 16 fault cases are detected.
+- The IR maps at 1.25 times the measured full-load power (run 030). Release 1.0's maps spread 136.07 mW against 170.07 mW; the trace of that difference is in `runs/029-ir-power-trace.rst`, and the block keeps one full-load power, with the SRAMs by their counted accesses (`doc/checks.rst`, Power table).
+- Run 029, the clean run of release 1.0 (`1c65521`), passed sign-off at both levels with the same figures. Run 027, the clean run of `c6fde0d`, also passed sign-off at both levels; its own checks failed on the strict antenna deck at the top, which commit `1c65521` fixed (runs 028 and 029).
 
 Open:
 
-- The IR-drop check draws 136.07 mW at full load, where the power figures read 162.79 mW (standard cells, and the SRAMs by OpenSTA's report) or 170.07 mW (the SRAMs by the power check's own count of clock edges) (run 029). Neither difference was traced. Static drop scales with current, so at the higher figure the drop would be about 0.86% (VDD) and 0.73% (VSS), still under 2%.
-- Hold margins at the fast corner are thin: +0.054 ns at the top and +0.030 ns in the bank (sign-off, run 029).
-- The tree stage estimates the banks' clock about 0.95 ns later than extraction reads it, because it times the channel's wire at the platform's clock-wire resistance. The registers are balanced against that estimate, so the routed top misses hold on `out_data` from the banks by up to 0.513 ns until the first ECO round repairs it with 980 hold buffers (run 029).
-- The ECO's setup repair can stop with `RSZ-0074` on a net into a bank pin (run 023's top, on `u_bank3/in_data[0]`). Runs 024 to 029 did not meet it; the cause in the tool is not removed.
+- Hold margins at the fast corner are thin: +0.054 ns at the top and +0.030 ns in the bank (sign-off, run 030).
+- The tree stage estimates the banks' clock about 0.95 ns later than extraction reads it, because it times the channel's wire at the platform's clock-wire resistance. The registers are balanced against that estimate, so the routed top misses hold on `out_data` from the banks by up to 0.513 ns until the first ECO round repairs it with 980 hold buffers (run 030).
+- The ECO's setup repair can stop with `RSZ-0074` on a net into a bank pin (run 023's top, on `u_bank3/in_data[0]`). Runs 024 to 030 did not meet it; the cause in the tool is not removed.
 - The SRAMs' timing and power come from the kit's Liberty views, so every figure that rests on them is an estimate.
 - The AXI slave can accept a transaction at the first or second `axi_clk` edge after `rst_n` falls. It completes with SLVERR and read data 0 (review row S13), and bench test axi_reset_window checks it in each cycle of the window. The window stays because clearing the slave from the core's reset would bring back the metastability that review row S4 removes.
 
