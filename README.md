@@ -57,6 +57,8 @@ Open:
 - Hold margins at the fast corner are thin: +0.054 ns at the top and +0.030 ns in the bank (sign-off, run 030).
 - The tree stage estimates the banks' clock about 0.95 ns later than extraction reads it, because it times the channel's wire at the platform's clock-wire resistance. The registers are balanced against that estimate, so the routed top misses hold on `out_data` from the banks by up to 0.513 ns until the first ECO round repairs it with 980 hold buffers (run 030).
 - The ECO's setup repair can stop with `RSZ-0074` on a net into a bank pin (run 023's top, on `u_bank3/in_data[0]`). Runs 024 to 030 did not meet it; the cause in the tool is not removed.
+- The flow's final stage reads its own SPEF of the top with 68 warnings (STA-1648 and STA-1650, runs 029 and 030): a cloned clock gate is named `\clone_1_u_deq/_458_` in the netlist, a flat name with a divider, and unescaped in the SPEF, so the flow's final timing reads no parasitics on its four pins and on two nets. Sign-off's parasitics check passes; the effect on the flow's own figures was not measured.
+- The IR check compares the power spread with PDNSim's report, which prints three digits (about 0.2% at these figures).
 - The SRAMs' timing and power come from the kit's Liberty views, so every figure that rests on them is an estimate.
 - The AXI slave can accept a transaction at the first or second `axi_clk` edge after `rst_n` falls. It completes with SLVERR and read data 0 (review row S13), and bench test axi_reset_window checks it in each cycle of the window. The window stays because clearing the slave from the core's reset would bring back the metastability that review row S4 removes.
 
