@@ -309,6 +309,12 @@ package greta_pb_model_pkg;
         end
         return;
       end
+      // With every cell held, a cell can only be taken after the auditor has
+      // returned a leaked one
+      if (held() >= CELLS && leaked > 0 && audit_en) begin
+        leaked--;
+        event_count(CNT_AUDIT_RECLAIM, IRQ_AUDIT_RECLAIM);
+      end
       if (held() >= CELLS && error_text == "")
         $sformat(error_text, "cell for queue %0d accepted with all %0d cells held", q, CELLS);
       entry.data = data;

@@ -169,7 +169,7 @@ module greta_pb_tb;
   ingress_t in_pending[$];
   request_t deq_pending[$];
 
-  typedef enum int {IN_NONE, IN_WORKLOAD, IN_EVERY, IN_RANDOM, IN_TRAFFIC} ingress_mode_t;
+  typedef enum int {IN_NONE, IN_WORKLOAD, IN_EVERY, IN_RANDOM, IN_TRAFFIC, IN_QUEUE} ingress_mode_t;
   typedef enum int {DQ_NONE, DQ_FLAGS, DQ_EVERY, DQ_RANDOM, DQ_TRAFFIC, DQ_DRAIN} request_mode_t;
 
   ingress_mode_t ingress_mode = IN_NONE;
@@ -177,6 +177,7 @@ module greta_pb_tb;
   int ingress_rate = 50;
   int request_rate = 50;
   int invalid_rate = 0;
+  int feed_queue = 0;
   bit [39:0] queue_mask = '1;
   longint avoid_until[40];
   longint last_enq_edge[40];
@@ -345,6 +346,17 @@ module greta_pb_tb;
           ingress_t entry = next_cell(4);
           if (entry.queue < 40) in_pending.push_back(entry);
         end
+      IN_QUEUE: begin
+        ingress_t entry;
+        if (in_pending.size() == 0) begin
+          entry.queue = feed_queue;
+          entry.data = random_data();
+          entry.eop = $urandom_range(1);
+          entry.not_before = 0;
+          entry.exact = 1'b0;
+          in_pending.push_back(entry);
+        end
+      end
       default: ;
     endcase
   endfunction
@@ -1151,6 +1163,98 @@ module greta_pb_tb;
     ingress_mode = IN_NONE;
     drain();
     check_registers();
+
+    // Once every cell has been held, the counter of never-used cells is
+    // spent and every new cell comes from the free lists
+    phase("every cell held once, then the buffer emptied");
+    fill_buffer(20, 39, CELLS);
+    check_register(REG_STATUS);
+    drain();
+    check_register(REG_STATUS);
+
+    phase("ready_empty_requests: cells at every edge, requests for an empty and an invalid queue at every edge");
+    ready_empty_requests(3, 100);
+
+    phase("ready_empty_requests: the same with requests at a quarter of the edges");
+    ready_empty_requests(4, 25);
+
+    phase("ready_chase: cells at every edge, requests at every edge for two long queues");
+    ready_chase(5, 3, 4, 300);
+    drain();
+    check_registers();
+  endtask
+
+  // Requests for an empty or invalid queue give no beat, so they must
+  // never hold off the ingress. Two cells short of the window are allowed
+  // for the wake of the sleeping ingress.
+  task automatic ready_empty_requests(int q, int share);
+    localparam int WINDOW = 400;
+    longint base = edge_count + 4;
+    int accepted = 0;
+    int requests = 0;
+    longint low_edge = -1;
+
+    for (int i = 0; i < WINDOW; i++) begin
+      send(q, i % 3 != 1, i == 0 ? base : 0);
+      if (share >= 100 || $urandom_range(99) < share) begin
+        request(requests % 2 == 0 ? 10 : $urandom_range(63, 40), base + i);
+        requests++;
+      end
+    end
+
+    wait_edge(base - 1);
+    for (int i = 0; i < WINDOW; i++) begin
+      @(posedge clk);
+      if (in_accepted) accepted++;
+      else if (accepted > 0 && low_edge < 0) low_edge = edge_count;
+    end
+    $display("%0d of %0d cells for queue %0d accepted, with %0d requests for queue 10 and invalid codes", accepted,
+             WINDOW, q, requests);
+    if (accepted < WINDOW - 2 || low_edge >= 0)
+      fail($sformatf("ready_empty_requests: %0d of %0d cells accepted with requests for empty and invalid queues at %0d%% of edges%s",
+                     accepted, WINDOW, share,
+                     low_edge >= 0 ? $sformatf(" (in_ready fell at edge %0d)", low_edge) : ""));
+    wait_sent();
+    wait_quiet();
+  endtask
+
+  // A cell offered at every edge while requests alternate between two long
+  // queues, so every dequeue follows a link. A read at every edge leaves the
+  // write buffers no cycle to drain, so in_ready may stay low. The longest
+  // low run is reported and not judged.
+  task automatic ready_chase(int q, int first, int second, int window);
+    longint base;
+    int run = 0;
+    int longest = 0;
+    int low = 0;
+    int accepted = 0;
+    int free_cells;
+
+    for (int i = model.count(first); i < window; i++) send(first, 1'b1);
+    for (int i = model.count(second); i < window; i++) send(second, 1'b1);
+    wait_quiet();
+
+    base = edge_count + 4;
+    free_cells = CELLS - model.held();
+    feed_queue = q;
+    for (int i = 0; i < window; i++) request(i % 2 == 0 ? first : second, base + i);
+    wait_edge(base - 1);
+    ingress_mode = IN_QUEUE;
+    for (int i = 0; i < window; i++) begin
+      @(posedge clk);
+      if (ready_ring[edge_count % 64]) run = 0;
+      else begin
+        run++;
+        low++;
+      end
+      if (run > longest) longest = run;
+      if (in_accepted) accepted++;
+    end
+    ingress_mode = IN_NONE;
+    $display("ready_chase: longest in_ready low run %0d cycles, low in %0d of %0d cycles, %0d cells accepted, %0d cells free at the start",
+             longest, low, window, accepted, free_cells);
+    wait_sent();
+    wait_quiet();
   endtask
 
   task automatic wait_edge(longint target);
@@ -1518,6 +1622,43 @@ module greta_pb_tb;
     check_registers();
   endtask
 
+  // Two writes of INJ_DATA with no cell between them. The first of each
+  // pair is armed, the second is the one the next cell must take.
+  task automatic inject_rewrite();
+    logic [31:0] first_write[4] = '{32'h80F3_0C0A, 32'h8041_0007, 32'h8083_0E0C, 32'h80F3_0C0A};
+    logic [31:0] second_write[4] = '{32'h8021_0014, 32'h8013_201E, 32'h8052_2900, 32'h00F3_0C0A};
+    logic [31:0] corrected;
+    logic [31:0] uncorrectable;
+    logic [31:0] injection;
+
+    axi_write(REG_COUNTER + 12'(4 * CNT_ECC_CORR), 32'h0);
+    axi_write(REG_COUNTER + 12'(4 * CNT_ECC_UNCORR), 32'h0);
+    for (int trial = 0; trial < 4; trial++) begin
+      int q = 5 + trial;
+      axi_write(REG_INJ_DATA, first_write[trial]);
+      axi_write(REG_INJ_DATA, second_write[trial]);
+      check_register(REG_INJ_DATA);
+      send(q, 1'b1);
+      wait_sent();
+      request(q);
+      wait_quiet();
+
+      axi_read(REG_COUNTER + 12'(4 * CNT_ECC_CORR), corrected, 1'b0);
+      axi_read(REG_COUNTER + 12'(4 * CNT_ECC_UNCORR), uncorrectable, 1'b0);
+      axi_read(REG_INJ_DATA, injection, 1'b0);
+      if (corrected != model.counter[CNT_ECC_CORR] || uncorrectable != model.counter[CNT_ECC_UNCORR]
+          || injection != model.inj_data)
+        fail($sformatf("inject_rewrite: INJ_DATA 0x%08h then 0x%08h, cell for queue %0d: CNT_ECC_CORR %0d, CNT_ECC_UNCORR %0d, INJ_DATA 0x%08h, expected %0d, %0d, 0x%08h",
+                       first_write[trial], second_write[trial], q, corrected, uncorrectable, injection,
+                       model.counter[CNT_ECC_CORR], model.counter[CNT_ECC_UNCORR], model.inj_data));
+
+      // Counters cleared, so a miss is reported once
+      axi_write(REG_COUNTER + 12'(4 * CNT_ECC_CORR), 32'h0);
+      axi_write(REG_COUNTER + 12'(4 * CNT_ECC_UNCORR), 32'h0);
+    end
+    check_registers();
+  endtask
+
   task automatic test_errors();
     int value;
     int passes;
@@ -1554,6 +1695,9 @@ module greta_pb_tb;
     request(9, edge_count + 3);
     wait_quiet();
     check_registers();
+
+    phase("inject_rewrite: INJ_DATA written again while armed, the second value applies, and ARM written 0 disarms");
+    inject_rewrite();
 
     phase("every stored bit of every bank: bit i of both codewords, each corrected");
     for (int i = 0; i < 72; i++) begin
@@ -2464,6 +2608,60 @@ module greta_pb_tb;
     for (int i = 0; i < 8; i++) send(6, i % 3 == 2);
     wait_quiet();
     head_rate(6, 5000, 3);
+
+    phase("audit_reclaim_full: 100 leaked cells returned into a full buffer with a cell offered at every edge");
+    audit_reclaim_full(12, 100, 4, 33);
+
+    phase("audit_reclaim_full: the same with 400 leaked cells");
+    audit_reclaim_full(25, 400, 9, 2);
+  endtask
+
+  // The leak queue gets a long frame whose first link is damaged, and the chase
+  // leaks all but its first cell. The fill queue then takes every free cell and
+  // is offered one more at every edge, so each cell the auditor returns is
+  // allocated at once.
+  task automatic audit_reclaim_full(int leak_queue, int cells, int position, int fill_queue);
+    int first_pass;
+    int passes;
+    int leaked;
+    longint start;
+
+    core_reset(16);
+    cycles(8);
+    audit_enable(1'b0);
+    send(leak_queue, 1'b0);
+    wait_quiet();
+    axi_write(REG_INJ_NP, 32'h8000_0000 | 32'(position));
+    for (int i = 0; i < cells; i++) send(leak_queue, i == cells - 1);
+    wait_quiet();
+    request(leak_queue);
+    wait_quiet();
+    leaked = model.leaked;
+    if (leaked != cells) fail($sformatf("audit_reclaim_full: %0d cells leaked, expected %0d", leaked, cells));
+
+    feed_queue = fill_queue;
+    ingress_mode = IN_QUEUE;
+    while (model.held() < CELLS) @(posedge clk);
+    cycles(20);
+    axi_write(REG_CTRL, 32'h1);
+
+    start = edge_count;
+    read_counter(CNT_AUDIT_PASS, first_pass);
+    passes = first_pass;
+    while (model.leaked > 0 && passes - first_pass <= 4 && edge_count - start < 100000) begin
+      cycles(200);
+      read_counter(CNT_AUDIT_PASS, passes);
+    end
+    if (model.leaked > 0)
+      fail($sformatf("audit_reclaim_full: %0d of %0d leaked cells allocated again after %0d audit passes",
+                     leaked - model.leaked, leaked, passes - first_pass));
+    else
+      $display("audit_reclaim_full: %0d leaked cells allocated again within %0d audit passes", leaked,
+               passes - first_pass);
+    ingress_mode = IN_NONE;
+    drain();
+    model.audit_reclaimed();
+    check_registers();
   endtask
 
   // Random mixed traffic with injections
