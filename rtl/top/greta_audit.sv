@@ -81,6 +81,9 @@ module greta_audit #(
   output logic [9:0]  reclaim_cell,
   input  logic        reclaim_ready,
 
+  // Traffic mark queue nearly full, holds the ingress
+  output logic        marks_full,
+
   // Events and status
   output logic        ev_audit_cut,
   output logic        ev_audit_reclaim,
@@ -171,6 +174,7 @@ module greta_audit #(
   logic        returned;
   logic        second_valid;
   logic [9:0]  second_cell;
+  logic        mark_room;
 
   // Port B access refused by a mark write
   logic        wanting;
@@ -539,7 +543,7 @@ module greta_audit #(
             end else begin
               state <= SWEEP;
             end
-          end else if (reclaim_bits != '0 && (!reclaim_valid || reclaim_ready)) begin
+          end else if (reclaim_bits != '0 && (!reclaim_valid || reclaim_ready) && mark_room) begin
             reclaim_valid <= 1'b1;
             reclaim_cell <= {group, reclaim_index};
             reclaim_bits[reclaim_index] <= 1'b0;
@@ -625,7 +629,13 @@ module greta_audit #(
   assign mark_count_next = mark_count + 6'(take) + 6'(second_valid) - 6'(mark_pop);
 
   // A reclaim enters the return queue only in a cycle with no free, so it
-  // shares the second input with the release mark
+  // shares the second input with the release mark. Allocations, frees and
+  // reclaims can still bring two marks in every cycle for as long as the
+  // write buffers and the free cells allow, so a nearly full queue holds
+  // the ingress, which leaves at most one mark a cycle. Reclaims wait for
+  // room too, so that they do not keep the ingress held.
+  assign marks_full = mark_count >= 6'(MARKS - 4);
+  assign mark_room = ~marks_full;
   assign returned = reclaim_valid & reclaim_ready;
   assign second_valid = release_valid | returned;
   assign second_cell = release_valid ? release_cell : reclaim_cell;

@@ -194,7 +194,12 @@ module greta_deq (
   assign select_chase = wait_valid ? wait_chase : count_more;
   assign select_tail_cut = wait_valid ? wait_tail_cut : (count_tail_cut & ~count_more);
   assign slot_queue = select_queue;
-  assign slot_busy = code_slot;
+
+  // Port B is kept from the free-list pop only for a select that follows a
+  // link. A damaged link in the chase cancels the read later in the cycle,
+  // and we keep the port for it anyway, which keeps the chase result out of
+  // the pop's path.
+  assign slot_busy = select_valid & select_chase;
 
   assign chase_here = chase_valid & (chase_queue == select_queue);
   assign broken_here = (chase_here & chase_error) | (wait_valid & wait_broken);

@@ -25,6 +25,7 @@ module greta_enq (
   output logic        take,
   input  logic [9:0]  free_cell,
   input  logic        free_available,
+  input  logic        marks_full,
 
   // Bank write, next state of the push registers
   output logic        push_next,
@@ -57,8 +58,10 @@ module greta_enq (
 
   // Data error injection
   input  logic        inj_data_arm,
+  input  logic        inj_data_write,
   input  logic [3:0]  inj_data_bank_mask,
   output logic [3:0]  inj_bank_arm,
+  output logic        inj_bank_disarm,
   output logic        inj_data_done,
 
   // Bank trunk enable terms
@@ -96,7 +99,7 @@ module greta_enq (
   logic        arm_pulse;
   logic        disarm_pulse;
   logic        armed;
-  logic        done_seen;
+  logic        stale;
 
   // Accept; an invalid queue code takes no cell
   assign accept = in_valid & in_ready;
@@ -229,7 +232,7 @@ module greta_enq (
   end
 
   // in_ready
-  assign ready_next = ~hold & ~reinit & free_available & room;
+  assign ready_next = ~hold & ~reinit & free_available & room & ~marks_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -242,26 +245,29 @@ module greta_enq (
   // A buffered write needs bank edges until it drains
   assign wb_pending = (occupancy != '0) | (occupancy_next != '0);
 
-  // Data error injection: the banks arm on a pulse and corrupt their next
-  // push. If ARM is cleared before a push, a second pulse to every bank
-  // captures enables that greta_pb holds low without ARM, which disarms them.
+  // Data error injection. The banks capture the fields on an arm pulse and
+  // corrupt their next push, and a write to INJ_DATA makes that copy stale.
+  // A bank that may still hold an injection is disarmed first, by a pulse to
+  // every bank with the enables held low, because an enabled pulse that met
+  // the injected push would leave the bank armed for a second one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       arm_pulse <= 1'b0;
       disarm_pulse <= 1'b0;
       armed <= 1'b0;
-      done_seen <= 1'b0;
+      stale <= 1'b0;
     end else begin
-      arm_pulse <= inj_data_arm & ~armed & ~arm_pulse & ~done_seen;
-      disarm_pulse <= ~inj_data_arm & armed & ~disarm_pulse;
+      stale <= inj_data_write | (stale & ~arm_pulse);
+      arm_pulse <= inj_data_arm & stale & (~armed | disarm_pulse) & ~arm_pulse;
+      disarm_pulse <= armed & ~disarm_pulse & (~inj_data_arm | stale);
       armed <= arm_pulse | (armed & ~stage_valid & ~disarm_pulse);
-      done_seen <= inj_data_done;
     end
   end
 
   assign inj_bank_arm = ({4{arm_pulse}} & inj_data_bank_mask) | {4{disarm_pulse}};
+  assign inj_bank_disarm = disarm_pulse;
   assign inj_busy = inj_data_arm | armed | arm_pulse | disarm_pulse;
-  assign inj_data_done = armed & stage_valid & ~disarm_pulse;
+  assign inj_data_done = armed & stage_valid & ~disarm_pulse & ~stale;
 
   // Events
   always_ff @(posedge clk or negedge rst_n) begin

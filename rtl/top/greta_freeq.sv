@@ -113,6 +113,7 @@ module greta_freeq #(
   logic                list_clk;
 
   // Pop pipeline
+  logic                pop_wanted;
   logic                pop;
   logic                pop_from;
   logic [1:0]          poppable;
@@ -126,7 +127,9 @@ module greta_freeq #(
   logic [1:0]          popped;
   logic [1:0]          appended;
   logic [1:0]          trimmed;
-  logic [10:0]         remaining_cut [2];
+  logic [10:0]         kept [2];
+  logic [1:0]          emptied;
+  logic [10:0]         count_next [2];
 
   // Appends
   logic                append;
@@ -144,7 +147,11 @@ module greta_freeq #(
       popped[l] = pop & (pop_from == 1'(l));
       appended[l] = append & (append_target == 1'(l));
       trimmed[l] = cut_valid & (cut_list == 1'(l)) & ~broken[l] & (cut_keep <= count[l]);
-      remaining_cut[l] = broken[l] ? '0 : (trimmed[l] ? cut_keep : count[l]) - 11'(popped[l]);
+      // The pop is known late in the cycle, behind the dequeue's select, so
+      // both outcomes are formed first and the pop picks one
+      kept[l] = broken[l] ? '0 : (trimmed[l] ? cut_keep : count[l]);
+      emptied[l] = popped[l] ? (kept[l] == 11'd1) : (kept[l] == '0);
+      count_next[l] = popped[l] ? kept[l] - 11'd1 + 11'(appended[l]) : kept[l] + 11'(appended[l]);
     end
   end
 
@@ -181,7 +188,8 @@ module greta_freeq #(
   // Refill from never-used cells, then from the lists
   assign fresh_left = ~fresh[10];
   assign fresh_push = ~hold & pf_room & ~ret_to_prefetch & fresh_left;
-  assign pop = ~hold & pf_room & ~ret_to_prefetch & ~fresh_left & pop_allowed & (|poppable);
+  assign pop_wanted = ~hold & pf_room & ~ret_to_prefetch & ~fresh_left & (|poppable);
+  assign pop = pop_wanted & pop_allowed;
   assign pop_from = poppable[pop_list] ? pop_list : ~pop_list;
   assign pop_read = pop;
   assign pop_addr = head_now[pop_from];
@@ -206,9 +214,12 @@ module greta_freeq #(
   assign pf_count_next = pf_count - PF_BITS'(take) + PF_BITS'(pf_push);
   assign available = pf_count_next != '0;
 
+  // The gates open for a wanted pop whether or not the dequeue leaves it the
+  // port, which keeps the dequeue's select out of their enables. A write of
+  // an entry that is not pushed lands beyond the queue's cells.
   greta_clock_gate u_pf_gate (
     .clk         (clk),
-    .enable      (pf_push),
+    .enable      (ret_to_prefetch | fresh_push | pop_wanted),
     .test_enable (scan_en),
     .gated_clk   (pf_clk)
   );
@@ -296,7 +307,7 @@ module greta_freeq #(
   // auditor cut (which keeps the head), a pop, then an append.
   greta_clock_gate u_list_gate (
     .clk         (clk),
-    .enable      (pop | append | data_valid | cut_valid | reinit | ~rst_n),
+    .enable      (pop_wanted | append | data_valid | cut_valid | reinit | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (list_clk)
   );
@@ -320,7 +331,7 @@ module greta_freeq #(
       pop_list <= 1'b0;
     end else begin
       for (int l = 0; l < 2; l++) begin
-        count[l] <= remaining_cut[l] + 11'(appended[l]);
+        count[l] <= count_next[l];
 
         if (appended[l]) begin
           tail[l] <= list_cell;
@@ -328,13 +339,13 @@ module greta_freeq #(
           tail[l] <= cut_tail;
         end
 
-        if (appended[l] && remaining_cut[l] == '0) begin
+        if (appended[l] && emptied[l]) begin
           head[l] <= list_cell;
           pending[l] <= 1'b0;
         end else if (broken[l]) begin
           pending[l] <= 1'b0;
         end else if (popped[l]) begin
-          pending[l] <= remaining_cut[l] != '0;
+          pending[l] <= ~emptied[l];
         end else if (complete[l]) begin
           head[l] <= pop_link[9:0];
           pending[l] <= 1'b0;
@@ -380,6 +391,28 @@ module greta_freeq #(
   assign list_head = head;
   assign list_count = count;
   assign list_pending = pending;
+
+`ifndef SYNTHESIS
+  // Refill wait. While dequeues that follow links hold port B, the prefetch
+  // queue is refilled from their freed cells, which reach it four cycles
+  // after the first such select.
+  logic [2:0] refill_wait;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refill_wait <= '0;
+    end else if (!available && !hold && !reinit
+                 && (ret_count != '0 || count[0] != '0 || count[1] != '0 || fresh_left)) begin
+      refill_wait <= (refill_wait == 3'd7) ? 3'd7 : refill_wait + 3'd1;
+    end else begin
+      refill_wait <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    assert (refill_wait <= 3'd4);
+  end
+`endif
 
   // Invariants
   always_ff @(posedge clk or negedge rst_n) begin

@@ -76,6 +76,7 @@ module greta_pb (
   logic [5:0]  qsel;
   logic        bist_start;
   logic        inj_data_arm;
+  logic        inj_data_write;
   logic [7:0]  inj_data_pos_a;
   logic [7:0]  inj_data_pos_b;
   logic        inj_data_en_a;
@@ -151,6 +152,7 @@ module greta_pb (
   logic [9:0]  enq_np_addr;
   logic [12:0] enq_np_link;
   logic [3:0]  inj_bank_arm;
+  logic        inj_bank_disarm;
   logic        inj_bank_en_a;
   logic        inj_bank_en_b;
   logic        enq_busy;
@@ -185,6 +187,7 @@ module greta_pb (
   logic        reclaim_valid;
   logic [9:0]  reclaim_cell;
   logic        reclaim_ready;
+  logic        marks_full;
   logic        pop_read;
   logic [9:0]  pop_addr;
   logic        append_request;
@@ -346,6 +349,7 @@ module greta_pb (
     .qsel               (qsel),
     .bist_start         (bist_start),
     .inj_data_arm       (inj_data_arm),
+    .inj_data_write     (inj_data_write),
     .inj_data_pos_a     (inj_data_pos_a),
     .inj_data_pos_b     (inj_data_pos_b),
     .inj_data_en_a      (inj_data_en_a),
@@ -424,6 +428,7 @@ module greta_pb (
     .take               (take),
     .free_cell          (free_cell),
     .free_available     (free_available),
+    .marks_full         (marks_full),
     .push_next          (push_next),
     .push_addr_next     (push_addr_next),
     .read_command       (bank_read[0]),
@@ -446,8 +451,10 @@ module greta_pb (
     .np_addr            (enq_np_addr),
     .np_link            (enq_np_link),
     .inj_data_arm       (inj_data_arm),
+    .inj_data_write     (inj_data_write),
     .inj_data_bank_mask (inj_data_bank_mask),
     .inj_bank_arm       (inj_bank_arm),
+    .inj_bank_disarm    (inj_bank_disarm),
     .inj_data_done      (inj_data_done),
     .ingress_open       (ingress_open),
     .wb_pending         (wb_pending),
@@ -457,9 +464,10 @@ module greta_pb (
     .busy               (enq_busy)
   );
 
-  // The banks capture these with each arm pulse; without ARM they disarm
-  assign inj_bank_en_a = inj_data_en_a & inj_data_arm;
-  assign inj_bank_en_b = inj_data_en_b & inj_data_arm;
+  // The banks capture these with each arm pulse, and a disarm pulse or no ARM
+  // gives them none
+  assign inj_bank_en_a = inj_data_en_a & inj_data_arm & ~inj_bank_disarm;
+  assign inj_bank_en_b = inj_data_en_b & inj_data_arm & ~inj_bank_disarm;
 
   // Dequeue
   greta_deq u_deq (
@@ -761,6 +769,7 @@ module greta_pb (
     .reclaim_valid    (reclaim_valid),
     .reclaim_cell     (reclaim_cell),
     .reclaim_ready    (reclaim_ready),
+    .marks_full       (marks_full),
     .ev_audit_cut     (ev_audit_cut),
     .ev_audit_reclaim (ev_audit_reclaim),
     .ev_audit_pass    (ev_audit_pass),

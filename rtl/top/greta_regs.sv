@@ -34,6 +34,7 @@ module greta_regs (
 
   // Error injection
   output logic        inj_data_arm,
+  output logic        inj_data_write,
   output logic [7:0]  inj_data_pos_a,
   output logic [7:0]  inj_data_pos_b,
   output logic        inj_data_en_a,
@@ -181,6 +182,8 @@ module greta_regs (
       end
     end
   end
+
+  assign inj_data_write = write_strobe & (reg_addr == 12'h040) & (|reg_wstrb);
 
   // Configuration and injection registers
   always_ff @(posedge clk or negedge rst_n) begin
