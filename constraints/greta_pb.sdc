@@ -7,6 +7,16 @@ create_clock -name axi_clk -period 20.0 [get_ports axi_clk]
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# The chip's tree may bring the two clocks to their pins apart, and the
+# block's timing model keeps no internal arc that would show it. Transfers
+# between them carry the pin skew that the block tolerates, 0.5 ns either
+# way, on top of the uncertainty above.
+set pin_skew 0.5
+foreach {from to} {clk axi_clk axi_clk clk} {
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup [expr {0.3 + $pin_skew}]
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -hold [expr {0.05 + $pin_skew}]
+}
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
