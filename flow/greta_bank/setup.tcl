@@ -35,6 +35,9 @@ set macro_pin_halo 24.0
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
 
+# Threads of the routing and ECO stages
+set route_threads 4
+
 # Placement
 set place_density 0.45
 

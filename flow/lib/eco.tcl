@@ -10,7 +10,7 @@ source flow/lib/corners.tcl
 source flow/lib/extract.tcl
 source flow/$level/setup.tcl
 source flow/$level/eco.tcl
-set_thread_count 4
+set_thread_count $route_threads
 set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_route"}]
 set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "6_1_eco"}]
 

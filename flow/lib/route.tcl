@@ -7,7 +7,7 @@ source flow/lib/load.tcl
 source flow/lib/corners.tcl
 source flow/lib/extract.tcl
 source flow/$level/setup.tcl
-set_thread_count 4
+set_thread_count $route_threads
 
 read_db $out/5_1_grt.odb
 read_corner_views
