@@ -72,6 +72,15 @@ handoff-copy:
 	view $$from/greta_pb/6_final.gds $$top/greta_pb.gds greta_pb; \
 	LC_ALL=C grep -a -q -F greta_bank $$top/greta_pb.gds || { echo "handoff: $$top/greta_pb.gds holds no greta_bank"; exit 1; }; \
 	cat $$top/greta_pb.v $$bank/greta_bank.v > $$top/greta_pb_with_banks.v; \
+	for corner in $(CORNERS); do \
+	  merged=$$top/greta_pb_with_banks_$$corner.spef; \
+	  python3 scripts/layout/merge_spef.py --top $$top/greta_pb_$$corner.spef \
+	    --block $$bank/greta_bank_$$corner.spef --instances u_bank0 u_bank1 u_bank2 u_bank3 \
+	    --out $$merged || { echo "handoff: $$merged not merged"; rm -f $$merged; exit 1; }; \
+	  for instance in u_bank0 u_bank1 u_bank2 u_bank3; do \
+	    LC_ALL=C grep -q -F "*D_NET $$instance/" $$merged || { echo "handoff: $$merged holds no net of $$instance"; exit 1; }; \
+	  done; \
+	done; \
 	echo "handoff: views of both levels copied from $$from"
 
 # Power figures and IR maps. The own checks read build/ alone. Each runs
@@ -131,18 +140,28 @@ $(HANDOFF)/greta_pb/greta_pb_power_ir.rst: scripts/handoff/figures.py $(HANDOFF_
 	python3 scripts/handoff/figures.py --power $(HANDOFF_POWER)/power.json --table $(HANDOFF_POWER)/table.csv \
 	  --bank-ir $(HANDOFF_IR)/greta_bank/summary.json --top-ir $(HANDOFF_IR)/greta_pb/summary.json --out $@
 
+# Skew between clk and axi_clk that the top tolerates at its pins
+$(HANDOFF)/greta_pb/greta_pb_clock_skew.txt: build/greta_pb/6_final.odb scripts/handoff/clock_skew.tcl $(FLOW_LIB) \
+  flow/lib/corners.tcl flow/lib/extract.tcl flow/greta_pb/setup.tcl $(call sdc_files,greta_pb) $(FLOORPLAN_VIEWS_greta_pb)
+	@mkdir -p $(@D) $(HANDOFF_LOG)
+	@FROM_DIR=build/greta_pb SKEW_OUT=$@ $(OPENROAD) scripts/handoff/clock_skew.tcl \
+	  > $(HANDOFF_LOG)/greta_pb_clock_skew.log 2>&1 || { tail -20 $(HANDOFF_LOG)/greta_pb_clock_skew.log; rm -f $@; exit 1; }
+	@tail -1 $(HANDOFF_LOG)/greta_pb_clock_skew.log
+
 # Everything, with a checksum of each file. The bad inputs go first, so
 # that every hand-off shows its checks stopping on them.
-handoff-views: abstract-greta_pb $(HANDOFF_SDC) $(HANDOFF_MAPS) $(HANDOFF)/greta_pb/greta_pb_power_ir.rst
+handoff-views: abstract-greta_pb $(HANDOFF_SDC) $(HANDOFF_MAPS) $(HANDOFF)/greta_pb/greta_pb_power_ir.rst \
+  $(HANDOFF)/greta_pb/greta_pb_clock_skew.txt
 	@$(MAKE) --no-print-directory handoff-faults
 	@$(MAKE) --no-print-directory handoff-copy
 	@cd $(HANDOFF) && sha256sum greta_bank/* greta_pb/* > SHA256SUMS
 	@ls -l $(HANDOFF)/greta_bank $(HANDOFF)/greta_pb
 
 # Bad inputs: the copy step on a copy of the final views with one view
-# missing, one empty and one of the other level, and the table on an IR
-# summary that lost a rail. Each must stop with its message. They are made
-# from the views and figures that handoff-views has built.
+# missing, one empty, one of the other level and a bank SPEF that lost its
+# nets, and the table on an IR summary that lost a rail. Each must stop with
+# its message. They are made from the views and figures that handoff-views
+# has built.
 HANDOFF_FAULTS := build/checks/handoff_faults
 
 define handoff_expect_failure
@@ -170,6 +189,8 @@ handoff-faults:
 	$(call handoff_copy_fault,missing_spef,rm greta_pb/6_final_fast.spef,greta_pb/6_final_fast.spef is missing)
 	$(call handoff_copy_fault,empty_liberty,rm greta_bank/greta_bank_typ.lib && touch greta_bank/greta_bank_typ.lib,\
 	  greta_bank/greta_bank_typ.lib is empty)
+	$(call handoff_copy_fault,bank_spef_without_nets,awk '/^\*D_NET/ {exit} {print}' greta_bank/6_final_slow.spef > header.spef \
+	  && rm greta_bank/6_final_slow.spef && mv header.spef greta_bank/6_final_slow.spef,greta_pb_with_banks_slow.spef)
 	$(call handoff_copy_fault,foreign_netlist,ln -sf $(abspath $(HANDOFF_FROM))/greta_bank/6_final.v greta_pb/6_final.v,\
 	  greta_pb/6_final.v holds no 'module greta_pb ')
 	@mkdir -p $(HANDOFF_FAULTS)/rail_lost
