@@ -20,7 +20,7 @@ Clocks
      - 50 MHz
      - ``clk`` divided by two outside the block. Every rising edge must coincide with a rising edge of ``clk`` at the pins.
 
-The block times every transfer between the two clocks as synchronous, with 10 ns between adjacent edges, and builds both internal trees to the same insertion delay. The chip must therefore deliver the two clocks to the pins with matched insertion delay from the divider, and must cover any skew between the two pins in its own timing with the block's Liberty model. No signal passes between the two domains through a synchronizer.
+The block times every transfer between the two clocks as synchronous, with 10 ns between adjacent edges, and builds both internal trees to the same insertion delay. No signal passes between the two domains through a synchronizer, and 30 registers take data from the other clock. The Liberty models keep only the boundary arcs, so a chip's timing run never sees these transfers. The block is signed off with 0.5 ns of skew between the two pins in either direction, added as uncertainty to every transfer between the clocks on top of the usual 0.3 ns (setup) and 0.05 ns (hold). The chip must deliver the two clocks to the pins with matched insertion delay from the divider and keep their skew at the pins within 0.5 ns either way. ``greta_pb_clock_skew.txt`` gives the worst slack of these transfers in each direction at slow and fast with that skew included, and the skew that they tolerate.
 
 In scan shift both pins carry the 25 MHz test clock, in phase.
 
@@ -63,7 +63,7 @@ Pins and supply
 
 Signal pins are on Metal3 on the west and east edges and on Metal4 on the north edge, each 1.0 um long into the block and 0.2 um wide, at the outline. The block routes on Metal2 to TopMetal2 and its abstract obstructs Metal1 to TopMetal2 over the whole outline, so the chip cannot route over it and reaches each pin from outside the outline. The block asks for no keep-out beyond its outline; its rows start at least 6 um inside it.
 
-Supply enters through three taps per rail (VDD, VSS) on TopMetal2 on the north edge and three on the south edge, each 25 x 10 um, and the chip grid must connect all twelve. The block spends the whole static IR-drop limit of 2% per rail at 1.25 times full-load power inside itself, measured from these taps, so the chip's own drop up to the taps comes on top of it and is the chip's to budget.
+Supply enters through three taps per rail (VDD, VSS) on TopMetal2 on the north edge and three on the south edge. Each tap is two 25 x 10 um pins 4 um apart (54 um in all), and the chip grid must connect all 24 pins. The block spends the whole static IR-drop limit of 2% per rail at 1.25 times full-load power inside itself, measured from these taps, so the chip's own drop up to the taps comes on top of it and is the chip's to budget.
 
 In the release run (run 030) the block draws 170.07 mW at full load at typical: 91.95 mW in standard cells and 78.12 mW in its SRAMs, whose figure is an estimate from their Liberty (the energy of each clock edge at the state of the port's enables, times the edges counted in the power check's window, plus leakage; *Greta-PB checks*, Power table). The hand-off table ``greta_pb_power_ir.rst`` gives the same figures. At 1.25 times that, 212.6 mW at 1.2 V, each rail carries 177 mA, or 29.5 mA per tap if the six taps of a rail share it evenly; how the current divides between the taps was not measured. The IR-drop analyses spread that power, instance by instance (PDNSim reports 213.00 mW spread, against 1.25 times 170.07 mW, 212.59 mW), and the static drop measured from the taps is 0.728% on VDD and 0.605% on VSS, the top's own grid and the bank's added, against the 2% limit (``make ir-map``). More than half of the block's 2% is unused, but the specification does not pass it to the chip: the chip's drop up to the taps stays the chip's own budget.
 
@@ -136,6 +136,14 @@ Hand-off views
      - Parasitics of the nets of the block outside the banks, at the same three RC corners as the bank's
      - ``build/handoff/greta_pb/``
      - run 030
+   * - ``greta_pb_with_banks_typ.spef``, ``greta_pb_with_banks_slow.spef``, ``greta_pb_with_banks_fast.spef``
+     - Parasitics of ``greta_pb_with_banks.v`` at the three RC corners: the top's SPEF and the bank's for each of ``u_bank0`` to ``u_bank3``, merged into one file, with every net that crosses a bank pin written as one net
+     - ``build/handoff/greta_pb/``
+     - run 030
+   * - ``greta_pb_clock_skew.txt``
+     - Worst setup and hold slack of the transfers between ``clk`` and ``axi_clk`` in each direction at slow and fast, and the skew between the two pins that the block tolerates each way
+     - ``build/handoff/greta_pb/``
+     - run 030
    * - ``greta_pb_func.sdc``, ``greta_pb_shift.sdc``, ``greta_pb_bist.sdc``
      - Constraints of the block by mode
      - ``build/handoff/greta_pb/``
@@ -157,7 +165,7 @@ Hand-off views
      - ``build/handoff/``
      - run 030
 
-The GDS, netlists, SPEF and DEF are the flow's final files, copied under new names. The SPEF of the top holds only the top's own nets, so a flat timing run of ``greta_pb_with_banks.v`` reads the bank's SPEF once for each of ``u_bank0`` to ``u_bank3``. The slow and fast SPEF differ from the typical one only in their capacitance unit, which the extraction scales for each corner.
+The GDS, netlists, SPEF and DEF are the flow's final files, copied under new names. The SPEF of the top holds only the top's own nets. A flat timing run of ``greta_pb_with_banks.v`` reads the merged SPEF of its corner once, after ``link_design greta_pb``, and never the bank's SPEF once per bank instance, because the installed OpenSTA then keeps only one half of every net that crosses a bank pin (*Greta-PB checks*, Flat timing). The merged files are made by the script that the project's flat timing check uses. The slow and fast SPEF differ from the typical one only in their capacitance unit, which the extraction scales for each corner.
 
 The abstracts are written by OpenROAD from each level's final database, the LEF and each corner's Liberty in a session of their own (``make abstract-greta_bank`` and ``make abstract-greta_pb``). A Liberty view is a timing model made with ``write_timing_model`` on the extraction of its corner, under view constraints that hold the clocks only, so the chip applies its own drive, derate and uncertainty. Its arcs count from the clock pin and include the clock tree's insertion delay, which is also given as ``max_clock_tree_path`` and ``min_clock_tree_path``. The top's model is built on the banks' models of the same corner, and its arcs through an SRAM rest on the SRAM's Liberty, so they are estimates.
 
@@ -169,14 +177,14 @@ The files need no helper. Read back into OpenSTA with the final netlist of run 0
 
 The IR maps and the power table come from the project's own checks: the gate-level power check (``make gatesim-power``) and the IR-drop check (``make ir-map``). The IR-drop check analyses each level at 1.25 times full-load power, with every instance drawing the power that the power table lists for it and the top drawing each bank's listed power at the bank's pins, and adds the bank's worst drop to the top's for each rail. It fails when the power spread is more than 1% off the table's. ``make handoff`` runs these checks again only when a final view is newer than their results. A check that misses its limit still leaves its figures, and the table shows the miss.
 
-Every view is checked as it is collected, and a view that is missing, empty or does not name its design (``MACRO greta_pb`` in the LEF, ``*DESIGN "greta_pb"`` in the SPEF, ``module greta_pb`` in the netlist, for example) stops ``make handoff`` with a message that names the file. ``make handoff-faults``, which ``make handoff`` runs before it collects the views, shows that these checks stop on a missing SPEF, an empty Liberty file, the bank's netlist given as the top's, and an IR-drop summary that lacks a rail.
+Every view is checked as it is collected, and a view that is missing, empty or does not name its design (``MACRO greta_pb`` in the LEF, ``*DESIGN "greta_pb"`` in the SPEF, ``module greta_pb`` in the netlist, for example) stops ``make handoff`` with a message that names the file. ``make handoff-faults``, which ``make handoff`` runs before it collects the views, shows that these checks stop on a missing SPEF, an empty Liberty file, the bank's netlist given as the top's, a bank SPEF without nets, which leaves a merged SPEF without the banks' nets, and an IR-drop summary that lacks a rail. Each merged SPEF must hold nets of all four bank instances.
 
 Test
 ----
 
 The block is fully scanned in 20 chains, four per bank (``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]`` for bank k) and four for the top logic (bits 19 to 16). Shift mode is ``scan_en`` = 1 and ``test_mode`` = 1 with both clock pins at 25 MHz. ``test_mode`` holds the SRAM enables low. In functional operation both pins must be low.
 
-The 14 SRAMs are tested by the block's own memory BIST, started and read through AXI4-Lite (``BIST_CTRL`` and ``BIST_RESULT``). A test takes about 12,000 ``clk`` cycles and discards the buffer's contents. The procedure, with the registers of *Greta-PB interface*:
+The 14 SRAMs are tested by the block's own memory BIST, started and read through AXI4-Lite (``BIST_CTRL`` and ``BIST_RESULT``). A test takes about 10,300 ``clk`` cycles and discards the buffer's contents. The procedure, with the registers of *Greta-PB interface*:
 
 1. Optionally set ``IRQ_ENABLE.BIST`` (bit 7), so that the end of the test raises ``irq``.
 2. Write 1 to ``BIST_CTRL.START`` (bit 0, with ``wstrb[0]`` set). The block stops accepting ingress cells and dequeue requests, completes what it has accepted, drains the write buffers, stops the auditor and tests the memories; ``STATUS.BIST_BUSY`` (bit 16) is high meanwhile. A second start while a test runs is ignored.

@@ -119,7 +119,9 @@ A cell is accepted at every rising edge of ``clk`` at which ``in_valid`` and ``i
 - while the core is in reset, and for at most 8 cycles after ``rst_n`` is released;
 - while no free cell is available (all 1,024 cells are held by queues or in flight);
 - while the write buffers could overflow (see `Throughput and the write buffer`_);
-- while a memory test runs, from the write to ``BIST_CTRL`` until its end.
+- while the free-pointer prefetch queue refills, for at most 4 cycles after dequeues have held the next-pointer read port (a dequeue that follows a link to a next cell holds it for one cycle, so dequeues of two or more queues with cells can hold it in consecutive cycles);
+- while the auditor's queue of traffic marks is nearly full (28 of 32), which happens only while allocations, frees and cells returned by the auditor together come at more than one a cycle;
+- while a memory test runs, from the write to ``BIST_CTRL`` until its end;
 - while the ingress sleeps, after eight edges at which ``in_valid`` was low. ``in_ready`` rises in the cycle after the first edge at which ``in_valid`` is high again, so a cell offered to a sleeping buffer is accepted at its second edge.
 
 A sender must never wait for ``in_ready`` before it raises ``in_valid``, and keeps ``in_valid`` and the cell until the cell is accepted. A sender that waits for ``in_ready`` first would wait for good on a sleeping buffer.
@@ -152,6 +154,8 @@ Full load (65-byte frames at line rate on all ten ports) is 19.1 M frames/s of t
 
 Where requests meet
 -------------------
+
+Every transfer takes effect at the edge that accepts it. A request sees each cell accepted at an earlier edge and none accepted later, also when it is delayed.
 
 .. list-table::
    :header-rows: 1
@@ -195,14 +199,14 @@ A cut never joins a fragment of a frame to the next frame. If the last cell deli
 
 The auditor runs in the background while ``CTRL.AUDIT_EN`` is set. A pass walks the 40 queues and both free lists and compares each queue's copy in the queue table with the working state. Each completed pass counts in ``CNT_AUDIT_PASS``. It cuts a queue whose walk breaks (a damaged link, a link past the queue's count, or a cell reached a second time by the walk without having been allocated or freed since the pass began) at its last good cell, and counts the cut in ``CNT_AUDIT_CUT``. A cell that no pass reaches, and that is held by nothing else, is returned to a free list once it has been missed by two passes in a row, and counts in ``CNT_AUDIT_RECLAIM``. Cells in the free-pointer prefetch queue, in the enqueue and dequeue pipelines and waiting to be appended to a free list count as reached, and so do cells never handed out since reset. A queue-table record that differs from the working state, by a parity error or otherwise, counts in ``CNT_QT_PARITY`` and is rewritten from the working state, which traffic alone uses.
 
-After any soft error and at most three passes of an idle buffer, ``STATUS.FREE_COUNT`` is back to the number of cells that the queues do not hold (1,024 with every queue empty).
+After any soft error and at most three passes of an idle buffer, ``STATUS.FREE_COUNT`` is back to the number of cells that the queues do not hold (1,024 with every queue empty). A pass of an idle buffer takes at most 550 cycles plus 6 for every cell on a queue or a free list: about 550 cycles right after reset with every queue empty, and at most 6,700 cycles (67 us) once every cell has been handed out, because the free lists are walked too. Three passes therefore take at most about 20,100 cycles. These lengths were measured in a simulation of the RTL at ``bb6b67f``.
 
 Errors can be injected through ``INJ_DATA``, ``INJ_NP`` and ``INJ_QT``.
 
 Memory test
 -----------
 
-Writing 1 to ``BIST_CTRL.START`` runs a march test of all 14 SRAMs. The block stops accepting ingress cells and requests, completes what it has accepted, lets the write buffers drain, stops the auditor, and then tests the memories. When the test ends, the list state is set as after reset (every queue empty, ``FREE_COUNT`` 1,024), ``STATUS.BIST_DONE`` is set with ``STATUS.BIST_FAIL`` and ``BIST_RESULT``, ``IRQ_STATUS.BIST`` is set, and traffic resumes. The buffer's contents are discarded, so a cell that was queued before the test is never delivered. Configuration and counters keep their values. A start while a test runs is ignored. The test takes about 12,000 cycles.
+Writing 1 to ``BIST_CTRL.START`` runs a march test of all 14 SRAMs. The block stops accepting ingress cells and requests, completes what it has accepted, lets the write buffers drain, stops the auditor, and then tests the memories. When the test ends, the list state is set as after reset (every queue empty, ``FREE_COUNT`` 1,024), ``STATUS.BIST_DONE`` is set with ``STATUS.BIST_FAIL`` and ``BIST_RESULT``, ``IRQ_STATUS.BIST`` is set, and traffic resumes. The buffer's contents are discarded, so a cell that was queued before the test is never delivered. Configuration and counters keep their values. A start while a test runs is ignored. The test takes about 10,300 cycles.
 
 Resets
 ------
@@ -219,7 +223,7 @@ Resets
      - Empties the buffer (every queue empty, 1,024 cells free), restores register defaults and clears counters. ``in_ready``, ``deq_ready`` and ``out_valid`` are low from the assertion until at most 8 cycles after the release. The AXI slave learns of the core reset at a ``clk`` edge, because its own flops must never be cleared asynchronously by the other domain's reset, so a handshake can still complete at the first or second ``axi_clk`` edge after ``rst_n`` is asserted. ``awready`` and ``arready`` then stay low until the core is out of reset. Every register access that the core has not carried out is answered with SLVERR, as given below.
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles
-     - Aborts the AXI transaction in progress without a response, and clears ``irq`` until the next ``axi_clk`` edge after the release. Configuration, counters and traffic are not affected. A register write whose response had not been given by the slave is either applied in full or not at all.
+     - Aborts the AXI transaction in progress without a response, and holds ``irq`` low until the third ``axi_clk`` edge after the release. Configuration, counters and traffic are not affected. A register write whose response had not been given by the slave is either applied in full or not at all.
    * - both
      - the longer of the two
      - Everything is reset.
@@ -313,7 +317,7 @@ The registers are 32 bits wide at word addresses. Writes honour ``wstrb`` by byt
    * - 0x008
      - ``STATUS``
      - RO
-     - [10:0] ``FREE_COUNT``, cells held by no queue and no pipeline (1,024). [16] ``BIST_BUSY``. [17] ``BIST_DONE`` (0). [18] ``BIST_FAIL`` (0)
+     - [10:0] ``FREE_COUNT``, cells held by no queue and no pipeline (1,024). [16] ``BIST_BUSY``. [17] ``BIST_DONE`` (0). [18] ``BIST_FAIL`` (0). ``BIST_DONE``, ``BIST_FAIL`` and ``BIST_RESULT`` clear when a test starts
    * - 0x00C
      - ``QSEL``
      - RW
@@ -325,7 +329,7 @@ The registers are 32 bits wide at word addresses. Writes honour ``wstrb`` by byt
    * - 0x020
      - ``IRQ_STATUS``
      - RW1C
-     - [0] ``ECC_CORR``, [1] ``ECC_UNCORR``, [2] ``NP_PARITY``, [3] ``QT_PARITY``, [4] ``AUDIT_CUT``, [5] ``AUDIT_RECLAIM``, [6] ``DROP`` (an invalid or cut-frame ingress drop), [7] ``BIST``. Set by each event of the matching counter (0)
+     - [0] ``ECC_CORR``, [1] ``ECC_UNCORR``, [2] ``NP_PARITY``, [3] ``QT_PARITY``, [4] ``AUDIT_CUT``, [5] ``AUDIT_RECLAIM``, [6] ``DROP`` (an invalid or cut-frame ingress drop), [7] ``BIST``. Set by each event of the matching counter, at the edge at which the counter counts it (0)
    * - 0x024
      - ``IRQ_ENABLE``
      - RW
@@ -341,15 +345,15 @@ The registers are 32 bits wide at word addresses. Writes honour ``wstrb`` by byt
    * - 0x040
      - ``INJ_DATA``
      - RW
-     - [7:0] ``POS_A``, [15:8] ``POS_B``, [16] ``EN_A``, [17] ``EN_B``, [23:20] ``BANK_MASK``, [31] ``ARM``. While ``ARM`` is set, the next accepted cell for a valid queue is stored in every bank of ``BANK_MASK`` with stored bit ``POS_A`` (if ``EN_A``) and ``POS_B`` (if ``EN_B``) inverted, and ``ARM`` then clears (0)
+     - [7:0] ``POS_A``, [15:8] ``POS_B``, [16] ``EN_A``, [17] ``EN_B``, [23:20] ``BANK_MASK``, [31] ``ARM``. While ``ARM`` is set, the next cell for a valid queue accepted at H + 6 or later (H as under Resets, for the write that set ``ARM``) is stored in every bank of ``BANK_MASK`` with stored bit ``POS_A`` (if ``EN_A``) and ``POS_B`` (if ``EN_B``) inverted, and ``ARM`` then clears. A position from 144 to 255 flips nothing. A write while ``ARM`` is set replaces the armed injection: a cell accepted at H + 4 or H + 5 of that write can still take the earlier one, and the new one goes to the next cell accepted at H + 7 or later, or at H + 6 or later when the earlier one was used before H + 4 (0)
    * - 0x044
      - ``INJ_NP``
      - RW
-     - [4:0] ``POS``, [31] ``ARM``. The next link written into the next-pointer memory is stored with bit ``POS`` inverted, and ``ARM`` then clears (0)
+     - [4:0] ``POS``, [31] ``ARM``. The next link written into the next-pointer memory is stored with bit ``POS`` inverted, and ``ARM`` then clears. ``POS`` 0 to 12 damage the link, which its parity check finds. ``POS`` 13 to 31 change nothing, and ``ARM`` still clears (0)
    * - 0x048
      - ``INJ_QT``
      - RW
-     - [4:0] ``POS``, [31] ``ARM``. The next queue record written into the queue table is stored with bit ``POS`` inverted, and ``ARM`` then clears (0)
+     - [4:0] ``POS``, [31] ``ARM``. The next queue record written into the queue table is stored with bit ``POS`` inverted, and ``ARM`` then clears. A record that traffic rewrites before the auditor compares it is repaired without a count (0)
    * - 0x080
      - ``CNT_ECC_CORR``
      - RC
@@ -455,7 +459,7 @@ Bank partition
 
 A read returns the newest write-buffer entry for its address present after edge t, else the memory's content. In every cycle in which no read address is sampled by the memories and no test runs, the oldest buffered entry is written to the memories at the cycle's closing edge and leaves the buffer. An entry pushed at edge u can be written at edge u+1 at the earliest. The top mirrors this rule and never pushes into a full buffer, except at an edge at which an entry leaves it, which is allowed.
 
-An injection applies to exactly one push. If both positions are enabled and equal, that one bit is inverted. The top never pulses ``inj_arm`` while an injection is armed.
+An injection applies to exactly one push. If both positions are enabled and equal, that one bit is inverted. A pulse with an enable set that met the push of an armed injection would leave the bank armed for a second push, so the top pulses ``inj_arm`` with an enable set only while no injection is armed, and disarms a bank by a pulse with both enables low.
 
 A memory test runs for 10,246 cycles. ``bist_done`` is low from the edge that captures ``bist_start`` until the end of the test. The top holds ``clk_en`` high from the cycle of ``bist_start`` until ``bist_done`` rises and sends no commands during the test.
 

@@ -167,7 +167,7 @@ Queue table
 
 The queue table holds a parity-protected copy of every queue record and the auditor's map. Traffic never reads it. At full load a cycle can change two records (an enqueue to one queue and a dequeue from another) and mark two cells, so the copies and the marks cannot all go through its two ports. The rules:
 
-17. Traffic marks sit in QT beside the walk marks. Allocation and free put the cell into a 32-entry mark queue, which writes one mark per cycle through port A as a masked write. The sweep clears them. A port B access of the auditor to a word waits while a mark is written to it, and after two such cycles in a row the mark queue skips one write, unless it holds 30 marks or more.
+17. Traffic marks sit in QT beside the walk marks. Allocation and free put the cell into a 32-entry mark queue, which writes one mark per cycle through port A as a masked write. The sweep clears them. A port B access of the auditor to a word waits while a mark is written to it, and after two such cycles in a row the mark queue skips one write, unless it holds 30 marks or more. Allocations, frees and the auditor's returns of leaked cells can together bring more than one mark a cycle for a long time, for example while returned cells are allocated at once, so the queue holds the ingress (``in_ready`` low) from 28 marks, and the auditor issues a return only below 28.
 18. A queue whose flop record changes sets its dirty flag. QT port A writes one dirty record per cycle without a mark, with the record as the update point leaves it in that cycle, and clears its flag.
 19. QT port B belongs to the auditor: record reads for the compare, and the walk marks and the not-reached-last-pass bits of its map, both written by the auditor alone. The auditor compares a record only if its dirty flag is clear from the read until the compare.
 
@@ -182,7 +182,7 @@ A cell is handed out from a short prefetch queue in ``greta_freeq``. The prefetc
 - A counter that hands out the cells never used since reset or BIST, from 0 upward. The free lists start empty, so no initialization walk through NP is needed, and the contents that BIST leaves in NP are harmless.
 - The two free lists, popped in turn.
 
-Popping a list is the same one-cycle chase as a dequeue, so one list would give a pointer only every other cycle and ingress into an empty buffer would fall to 50 M/s. With two lists the refill keeps up with one cell per cycle. A pop uses NP port B when the prefetch queue runs low and no dequeue needs the port. The lists follow these rules:
+Popping a list is the same one-cycle chase as a dequeue, so one list would give a pointer only every other cycle and ingress into an empty buffer would fall to 50 M/s. With two lists the refill keeps up with one cell per cycle. A pop uses NP port B when the prefetch queue runs low and no dequeue follows a link in that cycle. A request for an empty queue, for an invalid code or for a queue's last cell reads no link, so it leaves the port to the pop. While dequeues that follow links hold the port in consecutive cycles, the prefetch queue is refilled from their freed cells, which reach it four cycles after the first such select, so ``in_ready`` can drop for at most four cycles. An assertion in ``greta_freeq`` checks that bound in every bench run. The lists follow these rules:
 
 5. A pop is taken from the free list whose turn it is. If that list is empty or its chase is out, the pop is taken from the other list, and the turn then passes to the list that was not popped. Appends go to the lists strictly in turn.
 6. A freed cell goes to the prefetch queue if it has room in that cycle. Otherwise it waits in a one-entry return register and is appended in the first cycle in which no link is written on port A. No pop is started while the return register is full.

@@ -114,6 +114,38 @@ The checks of ``axi_reset_window`` apply to every AXI access of every run, so th
 
 No bench run gives BIST a faulty macro. Planting a stuck bit needs a write into the macro model inside the design, which sign-off's bench does not allow, and the bench already has the twelve runs that sign-off allows. A stuck bit planted that way in a simulation outside sign-off, at ``5723957``, in ``u_bank2.u_mem1``, ``u_bank1.u_mem2``, ``u_bank0.u_mem0``, ``u_nptr`` and ``u_qtab`` in turn, gave ``BIST_RESULT`` 0x04, 0x02, 0x01, 0x10 and 0x20, with ``STATUS.BIST_FAIL``, ``IRQ_STATUS.BIST`` and ``irq`` set, and a healthy test after each gave 0. ``BIST_RESULT`` has one bit per bank, so it does not tell which of a bank's three macros failed.
 
+Tests of the free-list refill, a second injection write and returns into a full buffer
+----------------------------------------------------------------------------------------
+
+Each test below fails on the RTL of release 1.0.1 (``5ccc48b``) and passes on the RTL that mends it, in sign-off's bench check with every other run passing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 50 24
+
+   * - Test
+     - Run
+     - What it checks
+     - Result on 1.0.1
+   * - ``ready_empty_requests``
+     - saturate
+     - After every cell has been held once, so that new cells come from the free lists, a cell for queue 3 is offered at every edge for 400 edges with a request at every edge, alternating between queue 10 (empty) and a code from 40 to 63. Again for queue 4 with requests at a quarter of the edges. At least 398 cells must be accepted, and ``in_ready`` must stay high after the first.
+     - Fails: ``4 of 400 cells accepted with requests for empty and invalid queues at 100% of edges``, and 301 of 400 at 25%.
+   * - ``inject_rewrite``
+     - errors
+     - ``INJ_DATA`` written twice with no cell between, then one cell and its dequeue. The second write must apply, as the beat, ``CNT_ECC_CORR``, ``CNT_ECC_UNCORR`` and the cleared ``ARM`` show. Pairs 0x80F30C0A then 0x80210014, 0x80410007 then 0x8013201E, 0x80830E0C then 0x80522900, and 0x80F30C0A then 0x00F30C0A (a disarm).
+     - Fails on the first three pairs: ``INJ_DATA 0x80f30c0a then 0x80210014, cell for queue 5: CNT_ECC_CORR 0, CNT_ECC_UNCORR 1``. The disarm passes.
+   * - ``audit_reclaim_full``
+     - audit
+     - With the auditor off, a damaged first link leaks the rest of a queue (100 cells, then 400), another queue takes every free cell and is still offered a cell at every edge, and the auditor is then enabled. Every leaked cell must be returned and allocated within four passes, and ``STATUS.FREE_COUNT`` must be 1,024 after the drain.
+     - Fails: the mark queue's assertion in ``greta_audit`` (``mark_count_next <= MARKS``) fires.
+
+``ready_chase`` (run saturate) offers a cell at every edge while requests alternate between two queues of 400 cells, so that every dequeue follows a link. It reports the longest run of ``in_ready`` low and judges nothing, because a read at every edge leaves the write buffers no cycle to drain: ``in_ready`` stays low after 14 cells, as *Greta-PB interface*, Throughput and the write buffer, gives.
+
+Giving the free-list pop the port in every cycle without a link read let the ingress take one cell a cycle beside requests that read no link. The audit run then failed in ``audit_sweep_port_a``, whose traffic at 85% of the edges brought an allocation and a free into one cycle often enough to fill the auditor's mark queue (the same assertion fired at edge 119,492). With the ingress held from 28 marks, every run passes.
+
+``greta_freeq`` asserts in every run that the prefetch queue is never empty for more than four cycles in a row while the return queue, a free list or the never-used cells hold a cell, outside a memory test. The longest such wait seen was four cycles, in 80 seeds of run random in a scratch build. With the bound set to three, seeds 6 and 20 of run random fail on that assertion.
+
 Tests of the trunk gate and the ingress sleep
 ---------------------------------------------
 
