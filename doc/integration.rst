@@ -20,7 +20,7 @@ Clocks
      - 50 MHz
      - ``clk`` divided by two outside the block. Every rising edge must coincide with a rising edge of ``clk`` at the pins.
 
-The block times every transfer between the two clocks as synchronous, with 10 ns between adjacent edges, and builds both internal trees to the same insertion delay. No signal passes between the two domains through a synchronizer, and 30 registers take data from the other clock. The Liberty models keep only the boundary arcs, so a chip's timing run never sees these transfers. The block is signed off with 0.5 ns of skew between the two pins in either direction, added as uncertainty to every transfer between the clocks on top of the usual 0.3 ns (setup) and 0.05 ns (hold). The chip must deliver the two clocks to the pins with matched insertion delay from the divider and keep their skew at the pins within 0.5 ns either way. ``greta_pb_clock_skew.txt`` gives the worst slack of these transfers in each direction at slow and fast with that skew included, and the skew that they tolerate.
+The block times every transfer between the two clocks as synchronous, with 10 ns between adjacent edges, and builds both internal trees to the same insertion delay. No signal passes between the two domains through a synchronizer. The Liberty models keep only the boundary arcs, so a chip's timing run never sees the transfers between the clocks inside the block. The block is signed off with 0.5 ns of skew between the two pins in either direction, added as uncertainty to every transfer between the clocks on top of the usual 0.3 ns (setup) and 0.05 ns (hold). The chip must deliver the two clocks to the pins with matched insertion delay from the divider and keep their skew at the pins within 0.5 ns either way. ``greta_pb_clock_skew.txt`` gives the worst slack of these transfers in each direction at slow and fast with that skew included, and the skew that they tolerate.
 
 In scan shift both pins carry the 25 MHz test clock, in phase.
 
