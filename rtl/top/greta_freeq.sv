@@ -408,10 +408,6 @@ module greta_freeq #(
       refill_wait <= '0;
     end
   end
-
-  always_ff @(posedge clk) begin
-    assert (refill_wait <= 3'd4);
-  end
 `endif
 
   // Invariants
@@ -423,6 +419,9 @@ module greta_freeq #(
       assert (!(take && pf_count == '0));
       assert (!(pf_push && pf_count == PF_BITS'(DEPTH) && !take));
       assert (count[0] + count[1] <= 11'd1024);
+`ifndef SYNTHESIS
+      assert (refill_wait <= 3'd4);
+`endif
     end
   end
 
