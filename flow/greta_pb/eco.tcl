@@ -17,3 +17,7 @@ set hold_margin 0.05
 # and 72 nets of the queue state went round it at up to ten times their span
 # (0.46 pF on a 340 um net, -4.7 ns after extraction).
 set layer_adjustments [list Metal2 0.4 Metal3 0.35 Metal4-$max_routing_layer 0.15]
+
+# Buffer for a net that the routed ECO finds over its slew or capacitance
+# limit
+set electrical_buffer sg13g2_buf_4

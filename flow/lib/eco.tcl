@@ -22,10 +22,27 @@ set_estimate_rc {slow fast}
 set_dont_use $dont_use
 report_corners ${stage}_before
 
+# Nets whose driver misses its slew or capacitance limit on the extraction
+proc electrical_nets {} {
+  with_output_to_variable report {
+    report_check_types -max_slew -max_capacitance -violators
+  }
+  set nets {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
+      set net [get_nets -of_objects [get_pins $name]]
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  return [dict values $nets]
+}
+set electrical [electrical_nets]
+puts "eco: [llength $electrical] nets over their slew or capacitance limit"
+
 # A round with nothing to repair passes its source on as it is
 if {[sta::worst_slack -corner slow -max] >= 0 && [sta::worst_slack -corner slow -min] >= 0 \
-      && [sta::worst_slack -corner fast -min] >= 0} {
-  puts "eco: setup and hold met at both corners, $source passed on unchanged"
+      && [sta::worst_slack -corner fast -min] >= 0 && [llength $electrical] == 0} {
+  puts "eco: setup, hold and electrical limits met, $source passed on unchanged"
   write_db $out/$stage.odb
   foreach suffix {"" _slow _fast} {
     file copy -force $out/$source$suffix.spef $out/$stage$suffix.spef
@@ -75,6 +92,41 @@ if {[sta::worst_slack -corner slow -max] < 0} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
+
+# repair_design can't buffer a net that carries extracted parasitics, and
+# some of the top's weakest cells drive nets that the router took round the
+# dense band (a single o21ai_1 load 282 um away read 172 fF in run 031). Such
+# a net gets a buffer halfway between its driver and its loads' centre.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set buffered 0
+foreach net $electrical {
+  set loads {}
+  set driver {}
+  foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver [list $x $y]
+    } else {
+      lappend loads [list $x $y]
+    }
+  }
+  if {$driver eq {} || [llength $loads] == 0} {
+    puts "eco: [get_full_name $net] has no placed driver and load, not buffered"
+    continue
+  }
+  set load_x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / double([llength $loads])}]
+  set load_y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads])}]
+  set x [expr {([lindex $driver 0] + $load_x) / 2.0 / $dbu}]
+  set y [expr {([lindex $driver 1] + $load_y) / 2.0 / $dbu}]
+  set name eco_${stage}_[incr buffered]
+  insert_buffer -buffer_cell $electrical_buffer -net $net -location [list $x $y] \
+    -buffer_name $name -net_name ${name}_net
+  puts [format "eco: %s buffered at (%.1f, %.1f) um" [get_full_name $net] $x $y]
+}
+
 detailed_placement
 check_placement -verbose
 
