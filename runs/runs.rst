@@ -357,3 +357,30 @@ Slack in ns at slow_1p08V_125C in the functional mode. Placed runs have ideal cl
      - 0
      - 0
      - 640,370
+   * - 031-clean-signoff
+     - greta_bank
+     - clean ``make signoff`` at ``bb6b67f``: run 030's layout; SIGNOFF FAIL on gatesim alone (the refill assertion read before reset)
+     - +0.806
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 432,320
+   * - 031-clean-signoff
+     - greta_pb
+     - clean ``make signoff`` at ``bb6b67f``: SIGNOFF FAIL on electrical (one net 2.612 ns against a slew limit of 2.507 ns) and levels
+     - +0.182
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 640,661
+   * - 031-clean-signoff
+     - greta_bank
+     - run 032, clean ``make signoff`` at ``90c8da3``: SIGNOFF PASS (28 checks); stopped in the top's routing
+     - +0.806
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 432,320

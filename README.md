@@ -10,9 +10,17 @@ The picture is the routed top of run 030.
 
 ## Status
 
-**Release 1.0.1 is commit `5ccc48b`, signed off at both levels.** Its `make signoff`, run once from a clean checkout (run 030), gives SIGNOFF PASS at `greta_bank` and at `greta_pb` with run 029's sign-off figures to the last digit, every own check passes on its final views, the new check that the IR-drop analyses spread the power table's full load among them, and every fault case is detected; `signoff/pending` is empty. `signoff run --release` on the same build gives SIGNOFF PASS at both levels (29 and 30 checks passed). `make handoff` on that build then wrote every hand-off view of both levels under `build/handoff/` (`doc/integration.rst`, Hand-off views).
+**Release 1.0.1 (commit `5ccc48b`, run 030) is the last release signed off at both levels. Main carries the changes for release 1.0.2, which is not cut yet.**
 
-Release 1.0.1 corrects one deliverable of release 1.0 (commit `1c65521`, run 029): its IR maps spread 136.07 mW at full load, not 1.25 times the block's full-load power. The trace (`runs/029-ir-power-trace.rst`) found the bank's input ports without activity in the bank's own analysis and OpenSTA's SRAM power weighed by duty cycles. The analyses now spread the power table's listing, instance by instance, and fail when the power spread is off by more than 1%. The RTL, the testbench, the constraints, the floorplan and the flow's stages are those of release 1.0, so the layout is run 029's. The commits after `5ccc48b` change run records, documents, the trace script and the hand-off's make dependencies, not the design, the flow or a check.
+Since release 1.0.1 the top's RTL mends three faults that broke the interface's rules on legal input: requests that read no link kept next-pointer port B from the free-list pop and starved the ingress (4 cells in 400 cycles), a second write to `INJ_DATA` while `ARM` was set kept the first write's fields, and the auditor's traffic-mark queue could overflow while returning leaked cells to a full buffer. The top bench has a test for each that fails on release 1.0.1 (`doc/verification.rst`). The functional constraints time every transfer between `clk` and `axi_clk` with 0.5 ns of pin skew either way. The hand-off adds the merged SPEF of each corner for `greta_pb_with_banks.v` and a report of the skew that the block tolerates between the clock pins. The routed ECO buffers nets that miss their slew or capacitance limit on the extraction.
+
+The clean runs since then (`runs/031-clean-signoff.rst`):
+
+- Run 031 (`bb6b67f`): both levels failed sign-off, each on one cause. The bank's gate-level bench stopped on the new refill assertion, which read its counter before the first reset; the top missed the slew limit on one net in the queue-count select (2.612 ns against 2.507 ns). Every other check passed at both levels, the top with setup +0.181835 ns and hold +0.047849 ns.
+- Run 032 (`90c8da3`, the assertion checked out of reset): `greta_bank` SIGNOFF PASS with 28 checks; stopped during the top's routing for the slew fix.
+- Run 033 (`f708c51`, the slew fix in the routed ECO): started; this README does not yet report it.
+
+The table below gives release 1.0.1's figures (run 030) where a figure rests on the layout; the bench rows were measured again on main's RTL in run 031's sign-off and are unchanged.
 
 Figures come from the runs that they name, each recorded under `runs/` with its commit. Run 030 is a clean `make signoff` of commit `5ccc48b`: a fresh clone, an empty `build/`, every stage at 4 threads. Bench figures are sign-off's bench check in run 030, on the RTL and bench of that commit.
 
@@ -23,9 +31,9 @@ Figures come from the runs that they name, each recorded under `runs/` with its 
 | Flat timing, both levels' netlists and parasitics | setup and hold at least 0 | setup +0.127 ns at slow, hold +0.030 ns at fast | run 030 (`make flat-timing`) |
 | Clock-pin slew at typical | 150 ps | passes in sign-off at both levels | run 030 |
 | Port skew | 0.5 ns in `func` and `bist`, 1.2 ns in `shift` | passes in sign-off's clocks check, 24 of 24 items | run 030 |
-| Sustained cell accesses | at least 99 M/s | 100.03 M/s | bench `saturate`, run 030 |
-| Full load, 65-byte frames on all ports | 76.5 M accesses/s | 76.53 M/s, no backlog | bench `workload`, run 030 |
-| Dequeue latency without contention | at most 9 cycles | 7 on the RTL and on the final netlists | bench `latency`, `make gatesim-latency`, run 030 |
+| Sustained cell accesses | at least 99 M/s | 100.03 M/s | bench `saturate`, runs 030 and 031 |
+| Full load, 65-byte frames on all ports | 76.5 M accesses/s | 76.53 M/s, no backlog | bench `workload`, runs 030 and 031 |
+| Dequeue latency without contention | at most 9 cycles | 7 on the RTL and on the final netlists | bench `latency`, `make gatesim-latency`, run 030; 7 on main's RTL in run 031 |
 | Full-load power | (reported) | 170.07 mW at typical: standard cells 91.95 mW, SRAMs 78.12 mW by their counted accesses (an estimate from their Liberty) | `make gatesim-power-table`, run 030 |
 | Idle power, standard cells | at most 15% of full load | 12.2% (of 91.95 mW, typical) | `make gatesim-power`, run 030 |
 | Power at 25% load | at most 45% of full load | 38.4% | `make gatesim-power`, run 030 |
