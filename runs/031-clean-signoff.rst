@@ -45,6 +45,6 @@ Sign-off passed slack (60 of 60), gatesim (24 of 24), bench, equivalence, DRC, L
 
 ``u_qstate/_33511_`` is a ``sg13g2_o21ai_1``, the only size of that cell in the kit, in the queue-count select. Its one load stands 55 um west and 227 um north of it, and the router took the net round the dense band: 172 fF at slow RC. The flow's final electrical report listed it, and the second ECO round passed its source on unchanged because setup and hold were met. The routed ECO's ``repair_design`` keeps each cell's footprint and cannot buffer a net with extracted parasitics. On a copy of this run's first ECO round it found the 4 slew and 3 capacitance violations and changed nothing.
 
-Commit ``f708c51`` starts an ECO round also when a net misses its slew or capacitance limit, and gives such a net a ``sg13g2_buf_4`` halfway between its driver and its loads' centre, placed and routed with the round's other changes. Run on a scratch copy of this run's first ECO round as the second round, it found two nets (``u_qstate/_09245_`` and ``u_qstate/_16190_``), buffered both, and added 3 hold buffers for the 0.05 ns hold margin.
+Commit ``f708c51`` starts an ECO round also when a net misses its slew or capacitance limit, and gives such a net a ``sg13g2_buf_4`` halfway between its driver and its loads' centre, placed and routed with the round's other changes. Run on a scratch copy of this run's first ECO round as the second round, it found two nets (``u_qstate/_09245_`` and ``u_qstate/_16190_``), buffered both, and added 3 hold buffers for the 0.05 ns hold margin (459 s at 8 threads). After the final stage on that copy the flow read +0.235 ns setup and +0.048 ns hold at fast with an empty electrical report, and sign-off's electrical and slack checks alone passed, 28 of 28 and 60 of 60 items (setup +0.23522 ns, hold +0.049258 ns). That copy is not a clean run and no other check was run on it.
 
 Stage times, the top at 8 threads for routing and ECO: synthesis 27.6 s, placement 110.9 s, clock tree 190.0 s, global route 425.0 s, detailed route 1,959.9 s (run 030: 4,026.4 s at 4 threads), first ECO round 735.3 s (1,227.6 s), second 44.3 s, final 61.8 s.
