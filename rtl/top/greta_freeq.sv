@@ -401,11 +401,14 @@ module greta_freeq #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       refill_wait <= '0;
-    end else if (!available && !hold && !reinit
-                 && (ret_count != '0 || count[0] != '0 || count[1] != '0 || fresh_left)) begin
-      refill_wait <= (refill_wait == 3'd7) ? 3'd7 : refill_wait + 3'd1;
     end else begin
-      refill_wait <= '0;
+      assert (refill_wait <= 3'd4);
+      if (!available && !hold && !reinit
+          && (ret_count != '0 || count[0] != '0 || count[1] != '0 || fresh_left)) begin
+        refill_wait <= (refill_wait == 3'd7) ? 3'd7 : refill_wait + 3'd1;
+      end else begin
+        refill_wait <= '0;
+      end
     end
   end
 `endif
@@ -419,9 +422,6 @@ module greta_freeq #(
       assert (!(take && pf_count == '0));
       assert (!(pf_push && pf_count == PF_BITS'(DEPTH) && !take));
       assert (count[0] + count[1] <= 11'd1024);
-`ifndef SYNTHESIS
-      assert (refill_wait <= 3'd4);
-`endif
     end
   end
 
