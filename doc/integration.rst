@@ -20,7 +20,7 @@ Clocks
      - 50 MHz
      - ``clk`` divided by two outside the block. Every rising edge must coincide with a rising edge of ``clk`` at the pins.
 
-The block times every transfer between the two clocks as synchronous, with 10 ns between adjacent edges, and builds both internal trees to the same insertion delay. No signal passes between the two domains through a synchronizer. The Liberty models keep only the boundary arcs, so a chip's timing run never sees the transfers between the clocks inside the block. The block is signed off with 0.5 ns of skew between the two pins in either direction, added as uncertainty to every transfer between the clocks on top of the usual 0.3 ns (setup) and 0.05 ns (hold). The chip must deliver the two clocks to the pins with matched insertion delay from the divider and keep their skew at the pins within 0.5 ns either way. ``greta_pb_clock_skew.txt`` gives the worst slack of these transfers in each direction at slow and fast with that skew included, and the skew that they tolerate.
+The block times every transfer between the two clocks as synchronous, with 10 ns between adjacent edges, and builds both internal trees to the same insertion delay. No signal passes between the two domains through a synchronizer. The Liberty models keep only the boundary arcs, so a chip's timing run never sees the transfers between the clocks inside the block. From release 1.0.2 on, the block is timed with 0.5 ns of skew between the two pins in either direction, added as uncertainty to every transfer between the clocks on top of the usual 0.3 ns (setup) and 0.05 ns (hold); release 1.0.1 (run 030) was timed without it. The chip must deliver the two clocks to the pins with matched insertion delay from the divider and keep their skew at the pins within 0.5 ns either way. ``greta_pb_clock_skew.txt`` gives the worst slack of these transfers in each direction at slow and fast with that skew included, and the skew that they tolerate. On run 031's final database, read by that report's script outside the hand-off, the transfers tolerate 0.599 ns with ``axi_clk`` late and 0.595 ns with it early, with 46 endpoints from ``clk`` to ``axi_clk`` and 285 from ``axi_clk`` to ``clk``.
 
 In scan shift both pins carry the 25 MHz test clock, in phase.
 
@@ -139,11 +139,11 @@ Hand-off views
    * - ``greta_pb_with_banks_typ.spef``, ``greta_pb_with_banks_slow.spef``, ``greta_pb_with_banks_fast.spef``
      - Parasitics of ``greta_pb_with_banks.v`` at the three RC corners: the top's SPEF and the bank's for each of ``u_bank0`` to ``u_bank3``, merged into one file, with every net that crosses a bank pin written as one net
      - ``build/handoff/greta_pb/``
-     - run 030
+     - release 1.0.2, not yet made in a release run
    * - ``greta_pb_clock_skew.txt``
      - Worst setup and hold slack of the transfers between ``clk`` and ``axi_clk`` in each direction at slow and fast, and the skew between the two pins that the block tolerates each way
      - ``build/handoff/greta_pb/``
-     - run 030
+     - release 1.0.2, not yet made in a release run
    * - ``greta_pb_func.sdc``, ``greta_pb_shift.sdc``, ``greta_pb_bist.sdc``
      - Constraints of the block by mode
      - ``build/handoff/greta_pb/``

@@ -384,3 +384,21 @@ Slack in ns at slow_1p08V_125C in the functional mode. Placed runs have ideal cl
      - 0
      - 0
      - 432,320
+   * - 033-clean-signoff
+     - greta_bank
+     - clean ``make signoff`` at ``f708c51``: SIGNOFF PASS (28 checks), and with the release bars (29); run 030's layout
+     - +0.806
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 432,320
+   * - 033-clean-signoff
+     - greta_pb
+     - clean ``make signoff`` at ``f708c51``: design failed (an ``ifndef SYNTHESIS`` block without an assertion); electrical and slack passed; stopped (flow's final figures)
+     - +0.224
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 

@@ -12,7 +12,7 @@ greta_bank,excepted_endpoints,0
 greta_bank,exceptions,5
 greta_bank,hold_slack_ns,0.030135
 greta_bank,period_ns,10
-greta_bank,power_mw,22.6636
+greta_bank,power_mw,22.6534
 greta_bank,setup_slack_ns,0.805952
 greta_bank,synth_cells,15660
 greta_bank,timed_endpoints,20463

@@ -14,11 +14,14 @@ The picture is the routed top of run 030.
 
 Since release 1.0.1 the top's RTL mends three faults that broke the interface's rules on legal input: requests that read no link kept next-pointer port B from the free-list pop and starved the ingress (4 cells in 400 cycles), a second write to `INJ_DATA` while `ARM` was set kept the first write's fields, and the auditor's traffic-mark queue could overflow while returning leaked cells to a full buffer. The top bench has a test for each that fails on release 1.0.1 (`doc/verification.rst`). The functional constraints time every transfer between `clk` and `axi_clk` with 0.5 ns of pin skew either way. The hand-off adds the merged SPEF of each corner for `greta_pb_with_banks.v` and a report of the skew that the block tolerates between the clock pins. The routed ECO buffers nets that miss their slew or capacitance limit on the extraction.
 
-The clean runs since then (`runs/031-clean-signoff.rst`):
+The clean runs since then (`runs/031-clean-signoff.rst`, `runs/033-clean-signoff.rst`):
 
-- Run 031 (`bb6b67f`): both levels failed sign-off, each on one cause. The bank's gate-level bench stopped on the new refill assertion, which read its counter before the first reset; the top missed the slew limit on one net in the queue-count select (2.612 ns against 2.507 ns). Every other check passed at both levels, the top with setup +0.181835 ns and hold +0.047849 ns.
+- Run 031 (`bb6b67f`): both levels failed sign-off, each on one cause. The bank's gate-level bench stopped on the new refill assertion, which read its counter before the first reset; the top missed the slew limit on one net in the queue-count select (2.612 ns against 2.507 ns). Every other check passed at both levels.
 - Run 032 (`90c8da3`, the assertion checked out of reset): `greta_bank` SIGNOFF PASS with 28 checks; stopped during the top's routing for the slew fix.
-- Run 033 (`f708c51`, the slew fix in the routed ECO): started; this README does not yet report it.
+- Run 033 (`f708c51`, the routed ECO buffers nets over their slew or capacitance limit): `greta_bank` SIGNOFF PASS (28 checks) and with `--release` (29). The top's sign-off failed sign-off's design check alone among the 20 checks that ended: the refill counter's `ifndef SYNTHESIS` block held no assertion, which counts as code that one tool reads and another does not. Its electrical (28 of 28) and slack (60 of 60) checks passed, with setup +0.224 ns and hold +0.048 ns at fast by the flow's final figures. Both runs of the top's sign-off were then stopped.
+- Commit `4cb24c7` puts the counter and its assertion in one block. The synthesized netlist is byte for byte run 033's. Sign-off of the top at `4cb24c7` on run 033's final views was started; its result is not recorded here.
+
+So no single clean `make signoff` has yet passed at both levels since release 1.0.1, and release 1.0.2 is not cut.
 
 The table below gives release 1.0.1's figures (run 030) where a figure rests on the layout; the bench rows were measured again on main's RTL in run 031's sign-off and are unchanged.
 
@@ -62,10 +65,13 @@ Closed:
 
 Open:
 
+- Release 1.0.2 is not cut: it needs one clean `make signoff` of `4cb24c7` or later that passes at both levels, `signoff run --release` and `make handoff` on that build, and this README's table from that run. The merged SPEF and the clock-skew report of the hand-off have run only on scratch copies (`runs/033-clean-signoff.rst`).
+- The prefetch queue's refill wait of at most 4 cycles after dequeues that held next-pointer port B rests on an assertion in every bench run and on 80 seeds of run random, not on a proof.
+- The routed ECO places each buffer for a net over its slew or capacitance limit halfway between the driver and its loads' centre and does not time the two new nets before routing them; sign-off's electrical check judges them (28 of 28 in run 033). The flow's own final report counts an antenna diode as a load and lists one of these buffers at a fanout of 9 against 8.
 - Hold margins at the fast corner are thin: +0.054 ns at the top and +0.030 ns in the bank (sign-off, run 030).
 - The tree stage estimates the banks' clock about 0.95 ns later than extraction reads it, because it times the channel's wire at the platform's clock-wire resistance. The registers are balanced against that estimate, so the routed top misses hold on `out_data` from the banks by up to 0.513 ns until the first ECO round repairs it with 980 hold buffers (run 030).
 - The ECO's setup repair can stop with `RSZ-0074` on a net into a bank pin (run 023's top, on `u_bank3/in_data[0]`). Runs 024 to 030 did not meet it; the cause in the tool is not removed.
-- The flow's final stage reads its own SPEF of the top with 68 warnings (STA-1648 and STA-1650, runs 029 and 030): a cloned clock gate is named `\clone_1_u_deq/_458_` in the netlist, a flat name with a divider, and unescaped in the SPEF, so the flow's final timing reads no parasitics on its four pins and on two nets. Sign-off's parasitics check passes; the effect on the flow's own figures was not measured.
+- The flow's final stage reads its own SPEF of the top with 68 warnings (STA-1648 and STA-1650, runs 029 and 030): a cloned clock gate is named `\clone_1_u_deq/_458_` in the netlist, a flat name with a divider, and unescaped in the SPEF, so the flow's final timing reads no parasitics on its four pins and on two nets. Run 033's final stage reads 56 such warnings, on `\clone_1_u_deq/_480_`. Sign-off's parasitics check passes; the effect on the flow's own figures was not measured.
 - The IR check compares the power spread with PDNSim's report, which prints three digits (about 0.2% at these figures).
 - The SRAMs' timing and power come from the kit's Liberty views, so every figure that rests on them is an estimate.
 - The AXI slave can accept a transaction at the first or second `axi_clk` edge after `rst_n` falls. It completes with SLVERR and read data 0 (review row S13), and bench test axi_reset_window checks it in each cycle of the window. The window stays because clearing the slave from the core's reset would bring back the metastability that review row S4 removes.
