@@ -15,7 +15,12 @@ Verdicts
      fail rtl/tool_switches: 1 places where one tool reads other code than another, assertions aside: rtl/top/greta_freeq.sv:395 `ifndef SYNTHESIS
 
   The refill counter had its own ``ifndef SYNTHESIS`` block since its assertion moved into the invariants block (``90c8da3``); in run 031 the two sat in one block and the check passed. Of the other checks, these ended and passed before the top's recorded and release sign-offs were stopped: size, structure, grid, placement, crossings, equivalence, antenna, parasitics, electrical (28 of 28), slack (60 of 60), corners, bench (16 of 16), routing, coverage, LVS (12 of 12), macros and power. Neither sign-off could pass with design failed, so both were stopped to free the machine.
-- Commit ``4cb24c7`` puts the counter and its assertion back in one block. Synthesis of its RTL gives a netlist byte for byte run 033's (sha256 ``14eeb0f3...``), so the flow's stages after synthesis, whose hashes follow the content of their inputs, would not run again. Sign-off of the top at ``4cb24c7`` on this run's final views (a checkout of that commit whose ``build/`` links to this run's level folders and bank sign-off), recorded and with ``--release``, was started after the stop; its result is not recorded here.
+- Commit ``4cb24c7`` puts the counter and its assertion back in one block. Synthesis of its RTL gives a netlist byte for byte run 033's (sha256 ``14eeb0f3...``), so the flow's stages after synthesis, whose hashes follow the content of their inputs, would not run again. Sign-off of the top at ``4cb24c7`` ran on this run's final views, from a checkout of that commit whose ``build/`` links to this run's level folders and bank sign-off. This is not a clean run. With ``--release`` it gave SIGNOFF FAIL with 28 checks passed, design (14 of 14), electrical (28 of 28), slack (60 of 60), gatesim, DRC, LVS and mutants among them, and two failed::
+
+     fail greta_bank: build/signoff/greta_bank/report.json says PASS, but changed since: rtl/top/greta_freeq.sv
+     fail excepted_endpoints: 4984, recorded as 4974 (within 0.02)
+
+  The bank's design bench runs the top's RTL, so its sign-off must be made again at the new commit. The exceptions cover ten more endpoints than ``runs/signoff.csv`` holds from release 1.0.1, the asynchronous-reset bounds of the new flops, and the file takes the new figure from a recorded sign-off. The recorded sign-off there gave SIGNOFF FAIL with 28 checks passed and levels alone failed, for the same reason: setup +0.223718 ns, hold +0.047757 ns, cell area 640,739 um2, 113.76 mW.
 
 ``runs/signoff.csv`` carries this run's bank figures; the top's rows are release 1.0.1's.
 

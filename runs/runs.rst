@@ -401,4 +401,4 @@ Slack in ns at slow_1p08V_125C in the functional mode. Placed runs have ideal cl
      - +0.048
      - 0
      - 0
-     - 
+     - 640,739

@@ -19,7 +19,7 @@ The clean runs since then (`runs/031-clean-signoff.rst`, `runs/033-clean-signoff
 - Run 031 (`bb6b67f`): both levels failed sign-off, each on one cause. The bank's gate-level bench stopped on the new refill assertion, which read its counter before the first reset; the top missed the slew limit on one net in the queue-count select (2.612 ns against 2.507 ns). Every other check passed at both levels.
 - Run 032 (`90c8da3`, the assertion checked out of reset): `greta_bank` SIGNOFF PASS with 28 checks; stopped during the top's routing for the slew fix.
 - Run 033 (`f708c51`, the routed ECO buffers nets over their slew or capacitance limit): `greta_bank` SIGNOFF PASS (28 checks) and with `--release` (29). The top's sign-off failed sign-off's design check alone among the 20 checks that ended: the refill counter's `ifndef SYNTHESIS` block held no assertion, which counts as code that one tool reads and another does not. Its electrical (28 of 28) and slack (60 of 60) checks passed, with setup +0.224 ns and hold +0.048 ns at fast by the flow's final figures. Both runs of the top's sign-off were then stopped.
-- Commit `4cb24c7` puts the counter and its assertion in one block. The synthesized netlist is byte for byte run 033's. Sign-off of the top at `4cb24c7` on run 033's final views was started; its result is not recorded here.
+- Commit `4cb24c7` puts the counter and its assertion in one block. The synthesized netlist is byte for byte run 033's. Sign-off of the top at `4cb24c7` on run 033's final views, outside a clean run, passes every check of the release bars but two: the bank's sign-off predates the change to `greta_freeq.sv`, which its bench runs, and the exceptions now cover 4,984 endpoints against the 4,974 that `runs/signoff.csv` holds.
 
 So no single clean `make signoff` has yet passed at both levels since release 1.0.1, and release 1.0.2 is not cut.
 
