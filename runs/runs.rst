@@ -402,3 +402,21 @@ Slack in ns at slow_1p08V_125C in the functional mode. Placed runs have ideal cl
      - 0
      - 0
      - 640,739
+   * - 034-release
+     - greta_bank
+     - clean ``make signoff`` at ``310f275``: SIGNOFF PASS, and with the release bars; every own check passes; release 1.0.2
+     - +0.806
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 432,317
+   * - 034-release
+     - greta_pb
+     - clean ``make signoff`` at ``310f275``: SIGNOFF PASS, and with the release bars; every own check passes; ``make handoff`` with the merged SPEF and the clock-skew report; release 1.0.2
+     - +0.224
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 640,739

@@ -23,16 +23,16 @@ greta_pb,bench_capacity_mps,100.03
 greta_pb,bench_deq_latency_cycles,7
 greta_pb,bench_load_end_ns,130276
 greta_pb,bench_load_start_ns,10276
-greta_pb,cell_area_um2,640367
+greta_pb,cell_area_um2,640739
 greta_pb,core_area_um2,1.00574e+07
 greta_pb,die_area_um2,1.01448e+07
-greta_pb,excepted_endpoints,4974
+greta_pb,excepted_endpoints,4984
 greta_pb,exceptions,11
-greta_pb,hold_slack_ns,0.054163
+greta_pb,hold_slack_ns,0.047757
 greta_pb,max_delays_ns,10
 greta_pb,period_ns,10
-greta_pb,power_mw,113.39
-greta_pb,setup_slack_ns,0.127056
-greta_pb,synth_cells,29009
-greta_pb,timed_endpoints,32216
-greta_pb,wire_length_um,2.99509e+06
+greta_pb,power_mw,113.763
+greta_pb,setup_slack_ns,0.223718
+greta_pb,synth_cells,29022
+greta_pb,timed_endpoints,32206
+greta_pb,wire_length_um,3.01058e+06
