@@ -122,7 +122,7 @@ On the final views of this run, one after another:
 - Memory test with planted faults: the bank's 3 SRAMs and 2 planted stuck bits, the top's 14 SRAMs and 4 planted stuck bits, each reported as expected.
 - Power at typical, nominal RC, window 10,276 to 130,276 ns: standard cells idle 12.2% and 25% load 38.4% of full load (91.77 mW); the breakdown adds up to the power check within 0.0015% at idle. The table gives the top's logic 21.55 mW, the SRAMs 78.79 mW by their counted accesses (an estimate from their Liberty), and 170.57 mW in all at full load; each bank with its SRAMs 35.30 to 35.40 mW, the top's own cells and SRAMs 29.21 mW.
 - Flat timing on both levels' netlists and the merged parasitics: passes, with setup +0.224 ns at slow and hold +0.030 ns at fast in ``func``, the bank's own paths +1.362 ns and +0.073 ns there.
-- IR drop at 1.25 times full load. The bank's analysis (``u_bank0``, the copy that draws most) spread 44.20 mW against 1.25 times the table's 35.40 mW, the top's 213.00 mW against 1.25 times 170.57 mW (213.21 mW), both within the 1% that the check allows. Drops: bank 0.188% (VDD) and 0.122% (VSS); top 0.307% and 0.333%, with the bank's own drop added 0.495% and 0.454%, limit 2%. Supply current 177.7 mA per rail, 29.6 mA per tap on average. The top's own drop is the same as in runs 031 and 033 and lower than run 030's (0.539% and 0.482%) with the same grid, power spread and scripts: run 030's committed map of VDD shows one hot spot in the top band, which this run's map does not have. Its instance was not traced; run 030's build no longer exists.
+- IR drop at 1.25 times full load. The bank's analysis (``u_bank0``, the copy that draws most) spread 44.20 mW against 1.25 times the table's 35.40 mW, the top's 213.00 mW against 1.25 times 170.57 mW (213.21 mW), both within the 1% that the check allows. Drops: bank 0.188% (VDD) and 0.122% (VSS); top 0.307% and 0.333%, with the bank's own drop added 0.495% and 0.454%, limit 2%. Supply current 177.7 mA per rail, 29.6 mA per tap on average. The top's own drop is the same as in runs 031 and 033 and lower than run 030's (0.539% and 0.482%) with the same grid, total power spread and scripts: run 030's committed map of VDD shows one hot spot in the top band, which this run's map does not have. Its instance was not traced; run 030's build no longer exists.
 - Floorplan and scan targets at both levels: pass (bank utilization 54.4%, die 2,130.0 x 919.2 um; top die 2,250.0 x 4,508.8 um, aspect 2.00, 4 partitions, widest channel 30.0 um).
 - Strict antenna deck: the bank passes (2 gates over 200, worst 208.2 on Metal2); the top passes with the same 2 gates of the bank's layout and none of its own over 200 (run 030: two at 201.4 on Metal5 and two at 200.5 on Metal3 in the top's own).
 - Fault cases: 16 cases, each detected: ``scan_trunk_flop_at_end``, ``scan_flop_capturing``, ``scan_broken_link``, ``scan_flop_unchained``, ``deq_latency_late``, ``four_state_unknown_flag``, ``macro_enable_stuck``, ``power_gates_open``, ``bist_plant_wrong_bank``, ``power_table_without_breakdown``, ``trunk_gate_bypassed``, ``truncated_spef``, ``sram_left_out``, ``wide_channel``, ``antenna_long_wire`` and ``pin_without_antenna``.

@@ -61,7 +61,7 @@ Open:
 - The tree stage estimates the banks' clock about 0.95 ns later than extraction reads it, because it times the channel's wire at the platform's clock-wire resistance. The registers are balanced against that estimate, so the routed top misses hold on `out_data` from the banks by up to 0.343 ns at slow until the first ECO round repairs it with 515 hold buffers (run 034).
 - The ECO's setup repair can stop with `RSZ-0074` on a net into a bank pin (run 023's top, on `u_bank3/in_data[0]`). Runs 024 to 034 did not meet it; the cause in the tool is not removed.
 - The flow's final stage reads its own SPEF of the top with 72 warnings (STA-1648 and STA-1650, run 034): a cloned clock gate is named `\clone_1_u_deq/_480_` in the netlist, a flat name with a divider, and unescaped in the SPEF, so the flow's final timing reads no parasitics on its four pins and on its nets (56 warnings), nor on the net `clonenet_1_u_deq/_162_` (16). Sign-off's parasitics check passes; the effect on the flow's own figures was not measured.
-- The top's own static drop is 0.307% (VDD) and 0.333% (VSS) in runs 031 to 034, against 0.539% and 0.482% in run 030 with the same grid, the same power spread and the same scripts. Run 030's map shows one hot spot in the top band at its worst node, which the later maps do not have; its instance was not traced, as run 030's build is gone.
+- The top's own static drop is 0.307% (VDD) and 0.333% (VSS) in runs 031 to 034, against 0.539% and 0.482% in run 030 with the same grid, the same total power spread (213.00 mW) and the same scripts, on a new RTL and layout. Run 030's map shows one hot spot in the top band at its worst node, which the later maps do not have; its instance was not traced, as run 030's build is gone.
 - The IR check compares the power spread with PDNSim's report, which prints three digits (about 0.2% at these figures).
 - The SRAMs' timing and power come from the kit's Liberty views, so every figure that rests on them is an estimate.
 - The AXI slave can accept a transaction at the first or second `axi_clk` edge after `rst_n` falls. It completes with SLVERR and read data 0 (review row S13), and bench test axi_reset_window checks it in each cycle of the window. The window stays because clearing the slave from the core's reset would bring back the metastability that review row S4 removes.
