@@ -20,7 +20,7 @@ Clocks
      - 50 MHz
      - ``clk`` divided by two outside the block. Every rising edge must coincide with a rising edge of ``clk`` at the pins.
 
-The block times every transfer between the two clocks as synchronous, with 10 ns between adjacent edges, and builds both internal trees to the same insertion delay. No signal passes between the two domains through a synchronizer. The Liberty models keep only the boundary arcs, so a chip's timing run never sees the transfers between the clocks inside the block. From release 1.0.2 on, the block is timed with 0.5 ns of skew between the two pins in either direction, added as uncertainty to every transfer between the clocks on top of the usual 0.3 ns (setup) and 0.05 ns (hold); release 1.0.1 (run 030) was timed without it. The chip must deliver the two clocks to the pins with matched insertion delay from the divider and keep their skew at the pins within 0.5 ns either way. ``greta_pb_clock_skew.txt`` gives the worst slack of these transfers in each direction at slow and fast with that skew included, and the skew that they tolerate. In the release run's hand-off (run 034) the transfers from ``clk`` to ``axi_clk`` (46 endpoints) keep +2.857 ns of setup and +1.032 ns of hold slack at slow and +3.622 ns and +0.099 ns at fast, and those from ``axi_clk`` to ``clk`` (285 endpoints) +1.359 ns and +1.134 ns at slow and +6.228 ns and +0.095 ns at fast, each with the 0.5 ns included. Hold at fast binds in both directions, so the block tolerates 0.599 ns with ``axi_clk`` late at its pin and 0.595 ns with it early.
+The block times every transfer between the two clocks as synchronous, with 10 ns between adjacent edges, and builds both internal trees to the same insertion delay. No signal passes between the two domains through a synchronizer. The Liberty models keep only the boundary arcs, so a chip's timing run never sees the transfers between the clocks inside the block. The block is timed with 0.5 ns of skew between the two pins in either direction, added as uncertainty to every transfer between the clocks on top of the usual 0.3 ns (setup) and 0.05 ns (hold). The chip must deliver the two clocks to the pins with matched insertion delay from the divider and keep their skew at the pins within 0.5 ns either way. ``greta_pb_clock_skew.txt`` gives the worst slack of these transfers in each direction at slow and fast with that skew included, and the skew that they tolerate. In the release run's hand-off (run 034) the transfers from ``clk`` to ``axi_clk`` (46 endpoints) keep +2.857 ns of setup and +1.032 ns of hold slack at slow and +3.622 ns and +0.099 ns at fast, and those from ``axi_clk`` to ``clk`` (285 endpoints) +1.359 ns and +1.134 ns at slow and +6.228 ns and +0.095 ns at fast, each with the 0.5 ns included. Hold at fast binds in both directions, so the block tolerates 0.599 ns with ``axi_clk`` late at its pin and 0.595 ns with it early.
 
 In scan shift both pins carry the 25 MHz test clock, in phase.
 
