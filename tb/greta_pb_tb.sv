@@ -2614,6 +2614,9 @@ module greta_pb_tb;
 
     phase("audit_reclaim_full: the same with 400 leaked cells");
     audit_reclaim_full(25, 400, 9, 2);
+
+    phase("audit_list_cut_rate: a free list cut by the walk, then a cell offered at every edge");
+    audit_list_cut_rate(8, 10, 5);
   endtask
 
   // The leak queue gets a long frame whose first link is damaged, and the chase
@@ -2661,6 +2664,90 @@ module greta_pb_tb;
     ingress_mode = IN_NONE;
     drain();
     model.audit_reclaimed();
+    check_registers();
+  endtask
+
+  // Every cell is handed out once, then the hold queue keeps all but eight.
+  // With the prefetch queue full, every freed cell is appended to a free
+  // list, and the first append takes the damaged link, so about half of the
+  // 601 cells freed after it lie beyond the break. Once the auditor has cut
+  // that list and returned them, the ingress alone must take a cell at every
+  // edge, since no dequeue, memory test or shortage of cells can hold it off.
+  task automatic audit_list_cut_rate(int hold_queue, int feed, int position);
+    localparam int KEPT = CELLS - 8;
+    localparam int FREED = 601;
+    localparam int SPARE = 16;
+    int cuts_before;
+    int reclaims_before;
+    int cuts;
+    int reclaims;
+    int free_cells;
+    int cells;
+    int accepted = 0;
+    int low = 0;
+    int run = 0;
+    int longest = 0;
+    longint base;
+    logic [31:0] status;
+
+    // Every cell handed out once
+    core_reset(16);
+    cycles(8);
+    fill_buffer(9, 9, CELLS);
+    drain();
+
+    // Eight cells free
+    audit_enable(1'b0);
+    fill_buffer(hold_queue, hold_queue, KEPT);
+    wait_quiet();
+
+    // Damaged append, then the rest of the frees
+    axi_write(REG_INJ_NP, 32'h8000_0000 | 32'(position));
+    request(hold_queue);
+    wait_quiet();
+    model.list_link_damaged();
+    check_register(REG_INJ_NP);
+    for (int i = 1; i < FREED; i++) request(hold_queue);
+    wait_quiet();
+
+    // Cut and return
+    cuts_before = model.counter[CNT_AUDIT_CUT];
+    reclaims_before = model.counter[CNT_AUDIT_RECLAIM];
+    audit_enable(1'b1);
+    wait_passes(4);
+    read_counter(CNT_AUDIT_CUT, cuts);
+    read_counter(CNT_AUDIT_RECLAIM, reclaims);
+    if (cuts != cuts_before + 1 || reclaims == reclaims_before)
+      fail($sformatf("audit_list_cut_rate: audit cuts %0d and reclaims %0d, expected one cut and cells returned from %0d and %0d",
+                     cuts, reclaims, cuts_before, reclaims_before));
+    model.list_link_settled(cuts, reclaims);
+    axi_read(REG_STATUS, status);
+    free_cells = status[10:0];
+
+    // Ingress alone, one cell offered at every edge. A few cells are left
+    // free, so that the burst never reaches the end of the lists.
+    cells = free_cells - SPARE;
+    base = edge_count + 4;
+    for (int i = 0; i < cells; i++) send(feed, i % 4 == 3 || i == cells - 1, i == 0 ? base : 0);
+    wait_edge(base - 1);
+    for (int i = 0; i < cells + 8; i++) begin
+      @(posedge clk);
+      if (in_accepted) accepted++;
+      if (accepted == 0 || accepted == cells || ready_ring[edge_count % 64]) run = 0;
+      else begin
+        run++;
+        low++;
+      end
+      if (run > longest) longest = run;
+    end
+    $display("audit_list_cut_rate: %0d of %0d cells accepted in %0d edges, in_ready low at %0d edges, longest low run %0d, %0d cells free before, %0d returned",
+             accepted, cells, cells + 8, low, longest, free_cells, reclaims - reclaims_before);
+    if (accepted < cells - 8 || longest > 1)
+      fail($sformatf("audit_list_cut_rate: ingress alone after a free-list cut took %0d of %0d cells in %0d edges, expected at least %0d; in_ready low at %0d edges, longest low run %0d, with %0d cells free and no dequeue",
+                     accepted, cells, cells + 8, cells - 8, low, longest, free_cells));
+    wait_sent();
+    wait_quiet();
+    drain();
     check_registers();
   endtask
 
