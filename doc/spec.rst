@@ -184,7 +184,7 @@ A cell is handed out from a short prefetch queue in ``greta_freeq``. The prefetc
 
 Popping a list is the same one-cycle chase as a dequeue, so one list would give a pointer only every other cycle and ingress into an empty buffer would fall to 50 M/s. With two lists the refill keeps up with one cell per cycle. A pop uses NP port B when the prefetch queue runs low and no dequeue follows a link in that cycle. A request for an empty queue, for an invalid code or for a queue's last cell reads no link, so it leaves the port to the pop. While dequeues that follow links hold the port in consecutive cycles, the prefetch queue is refilled from their freed cells, which reach it four cycles after the first such select, so ``in_ready`` can drop for at most four cycles. An assertion in ``greta_freeq`` checks that bound in every bench run. The lists follow these rules:
 
-5. A pop is taken from the free list whose turn it is. If that list is empty or its chase is out, the pop is taken from the other list, and the turn then passes to the list that was not popped. Appends go to the lists strictly in turn.
+5. A pop is taken from the free list whose turn it is. If that list is empty or its chase is out, the pop is taken from the other list, and the turn then passes to the list that was not popped. An append goes to the shorter list, by the counts of the cycle before (list 0 when they are equal). A cut or a broken chase that shortens one list is then made up by the cells appended after it, so both lists keep cells for the pops to alternate between.
 6. A freed cell goes to the prefetch queue if it has room in that cycle. Otherwise it waits in a one-entry return register and is appended in the first cycle in which no link is written on port A. No pop is started while the return register is full.
 
 Without the return register a freed cell that finds the prefetch queue full would be appended at once, and that append can fall in the cycle in which an enqueue writes its link, which needs a second write on port A.

@@ -1253,9 +1253,7 @@ begin
   if pop then
     pop_list := 1 - pop_from;
   endif;
-  if to_list then
-    push_list := 1 - push_list;
-  endif;
+  if now[QUEUES + 1].count < now[QUEUES].count then push_list := 1; else push_list := 0; endif;
 
   if link_valid & stage.watched then
     watch.linked := true;

@@ -120,7 +120,6 @@ var
   -- queues first, then the two free lists
   chain: array [chain_id] of chain_t;
   pop_list: list_t;
-  push_list: list_t;
   link_open: array [queue_t] of boolean;
 
   -- cells outside the lists
@@ -332,6 +331,13 @@ end;
 
 
 -- list operations
+
+-- appends go to the shorter free list
+function ShorterList(): list_t;
+begin
+  if chain[QUEUES + 1].count < chain[QUEUES].count then return 1; endif;
+  return 0;
+end;
 
 procedure Append(id: chain_id; c: cell_t);
 begin
@@ -647,8 +653,7 @@ rule "free list append"
   returning.valid
 ==>
 begin
-  Append(QUEUES + push_list, returning.cell);
-  push_list := 1 - push_list;
+  Append(QUEUES + ShorterList(), returning.cell);
   undefine returning;
   returning.valid := false;
 end;
@@ -779,8 +784,7 @@ begin
     elsif unmarked_before[c] then
       cover true "leaked cell returned";
       unmarked_before[c] := false;
-      Append(QUEUES + push_list, c);
-      push_list := 1 - push_list;
+      Append(QUEUES + ShorterList(), c);
     else
       unmarked_before[c] := true;
     endif;
@@ -1066,8 +1070,7 @@ begin
   if PrefetchCount() < DEPTH then
     prefetch[reclaiming.cell] := true;
   else
-    Append(QUEUES + push_list, reclaiming.cell);
-    push_list := 1 - push_list;
+    Append(QUEUES + ShorterList(), reclaiming.cell);
   endif;
   undefine reclaiming;
   reclaiming.valid := false;
@@ -1114,7 +1117,6 @@ begin
   built.restart := false;
   upsets := 0;
   pop_list := 0;
-  push_list := 0;
   for q: queue_t do
     link_open[q] := false;
     in_open[q] := false;

@@ -340,7 +340,10 @@ var
   alloc_cell: cell_t;
   dead: array [cell_t] of boolean;
   walk_bypass: boolean;
+  push_next: list_t;
 begin
+  -- next append target, from the counts before this edge
+  if chain[QUEUES + 1].count < chain[QUEUES].count then push_next := 1; else push_next := 0; endif;
   port_a := write;
   undefine next_write;
   next_write.valid := false;
@@ -611,7 +614,6 @@ begin
     if returning[x] & !taken & (!next_write.valid | !RETURN_REGISTER) then
       taken := true;
       id := QUEUES + push_list;
-      push_list := 1 - push_list;
       returning[x] := false;
       if chain[id].count = 0 then
         chain[id].head := x;
@@ -694,6 +696,7 @@ begin
     if dead[x] then undefine np[x]; endif;
   end;
   write := next_write;
+  push_list := push_next;
 end;
 end;
 
@@ -746,7 +749,7 @@ begin
   write.valid := false;
   upsets := 0;
   pop_list := 0;
-  push_list := 0;
+  if chain[QUEUES + 1].count < chain[QUEUES].count then push_list := 1; else push_list := 0; endif;
   undefine enqueue;
   enqueue.valid := false;
   undefine request;

@@ -3,10 +3,10 @@
 // After reset the cells are handed out in order by a counter of never-used
 // cells, so the next-pointer memory needs no initialization walk. Freed cells
 // enter a short return queue and go straight to the prefetch queue when it
-// has room, else they are appended to the two free lists in turn. A pop reads
-// the list head's link on next-pointer port B when no dequeue uses it, and the
-// lists are popped in turn too, so one pointer a cycle comes out although each
-// list's chase takes two cycles.
+// has room, else they are appended to the shorter of the two free lists. A
+// pop reads the list head's link on next-pointer port B when no dequeue uses
+// it, and the lists are popped in turn, so one pointer a cycle comes out
+// although each list's chase takes two cycles.
 
 module greta_freeq #(
   // Both powers of two, because the queues' pointers wrap by themselves
@@ -320,14 +320,12 @@ module greta_freeq #(
         count[l] <= '0;
       end
       pending <= '0;
-      push_list <= 1'b0;
       pop_list <= 1'b0;
     end else if (reinit) begin
       for (int l = 0; l < 2; l++) begin
         count[l] <= '0;
       end
       pending <= '0;
-      push_list <= 1'b0;
       pop_list <= 1'b0;
     end else begin
       for (int l = 0; l < 2; l++) begin
@@ -351,12 +349,25 @@ module greta_freeq #(
           pending[l] <= 1'b0;
         end
       end
-      if (append) begin
-        push_list <= ~push_list;
-      end
       if (pop) begin
         pop_list <= ~pop_from;
       end
+    end
+  end
+
+  // Append target
+  //
+  // Appends go to the shorter list, so that a cut or a broken chase, which
+  // empties most of one list, leaves the pops two lists to alternate between.
+  // The choice is made from the counts of the cycle before, which keeps the
+  // comparison out of the append's path.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_list <= 1'b0;
+    end else if (reinit) begin
+      push_list <= 1'b0;
+    end else begin
+      push_list <= count[1] < count[0];
     end
   end
 
