@@ -56,7 +56,7 @@ List management model
 
 - ingress: ``take`` of the prefetch queue's head, the enqueue stage, the drop decision (``open``, ``dropping``), the link write registered for the next cycle with the tail's cut flag in NP bit 11.
 - dequeue: the count cycle and head select in one cycle, stages ``s1`` and ``s2`` with the link read at the select, the chase result in ``s2``, the cut flag from the link or from the queue's ``tail_cut``, ``release_valid`` one cycle later.
-- free pointers: a return queue of two entries with its two outputs, never-used cells first, pops on port B with the chase result one cycle after the read, the pop of a list's last cell held back while an append to it waits.
+- free pointers: a return queue of two entries with its two outputs, never-used cells first, pops on port B with the chase result one cycle after the read, the pop of a list's last cell held back while an append to it waits, and each append to the list that was shorter before the edge.
 - ports: NP port A in the order link write, append, walk, QT port A for the traffic marks and port B for the auditor, which waits a cycle on the word that a mark writes.
 - the auditor's states ``ENTER`` to ``RECLAIM``, with ``position``, ``limit``, ``restart`` and ``flush_left`` as in the RTL, and the cut it issues applied one cycle later.
 
@@ -112,7 +112,7 @@ The return queue model checks that four entries never overflow, and covers three
 Runs
 ----
 
-The figures are from one run of each target on four threads. Times are the checker's own, without compiling. With compiling, ``make -C model`` took 12 minutes and ``make -C model broken-all`` 4 minutes.
+The figures are from one run of each target at ``921587d`` on two threads, beside layout runs. Times are the checker's own, without compiling. With compiling, ``make -C model`` took 13 minutes and ``make -C model broken-all`` 5 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -125,102 +125,102 @@ The figures are from one run of each target on four threads. Times are the check
      - Result
    * - ``cells``
      - cell protocol, first rule set, 3 cells, 2 queues, prefetch 2, one-cell frames, followed cell, liveness
-     - 2,732,449
-     - 27 s
+     - 1,328,824
+     - 19 s
      - pass
    * - ``frames``
      - as ``cells`` with frames of any length on queue 0, no followed cell, no liveness
-     - 10,550,728
-     - 72 s
+     - 5,172,224
+     - 56 s
      - pass
    * - ``pipeline``
      - pipeline, 4 cells, 2 queues, prefetch 2, frames on queue 0, followed cell, walk on port A
-     - 1,262,226
-     - 48 s
+     - 1,235,248
+     - 57 s
      - pass
    * - ``pipeline-port-b``
      - as ``pipeline``, walk on port B
-     - 1,241,882
-     - 49 s
+     - 1,215,088
+     - 56 s
      - pass
    * - ``pipeline-return``
      - pipeline, 5 cells, prefetch 1, one-cell frames, no followed cell, no covers
-     - 141,133
+     - 118,783
      - 7 s
      - pass
    * - ``cells-built``
      - cell protocol, auditor as built, 3 cells, 1 queue, prefetch 2, mark queue 3, no upset
-     - 8,551,461
-     - 87 s
+     - 6,149,356
+     - 89 s
      - pass
    * - ``cells-built-upset``
      - as ``cells-built`` with one upset, prefetch 1, mark queue 2, liveness
-     - 10,954,695
-     - 153 s
+     - 11,650,062
+     - 195 s
      - pass
    * - ``audit``
      - list management, 3 cells in 2 mark words, 1 queue, prefetch 2, return queue 2, mark queue 4, one-cell frames, one upset
-     - 2,634,714
-     - 26 s
+     - 2,518,444
+     - 38 s
      - pass
    * - ``audit-cuts``
      - list management without marks, 3 cells, 2 queues, frames on queue 0, two upsets, followed cell
-     - 4,716,404
-     - 72 s
+     - 4,842,062
+     - 114 s
      - pass
    * - ``audit-lists``
      - list management without marks, 5 cells, 1 queue, prefetch 1, one-cell frames, two upsets
-     - 2,010,054
-     - 28 s
+     - 2,245,073
+     - 50 s
      - pass
    * - ``audit-wait``
      - as ``audit`` without upsets, progress within 16 cycles
-     - 1,256,615
-     - 13 s
+     - 1,227,837
+     - 21 s
      - pass
    * - ``return``
      - return queue of 4, two outputs, write-buffer mirror of 14
      - 33,592
-     - 1 s
+     - 0 s
      - pass
    * - ``broken``
      - as ``cells`` with one mark for traffic and walk
-     - 69
+     - 37
      - 0 s
      - counterexample, expected
    * - ``broken-return``
      - as ``pipeline-return`` without the return register
-     - 1,623
+     - 686
      - 0 s
      - counterexample, expected
    * - ``cells-flush``
      - as ``cells-built`` with the flush count of the RTL
-     - 62,209
-     - 0 s
+     - 81,719
+     - 1 s
      - counterexample
    * - ``cells-reclaim``
      - as ``cells-built-upset`` without the reclaim mark, no liveness
-     - 7,713,514
-     - 61 s
+     - 7,395,732
+     - 86 s
      - counterexample
    * - ``audit-head``
      - as ``audit-wait`` with the RTL's head, progress within 100 cycles
-     - 1,284,256
-     - 12 s
+     - 2,461,141
+     - 36 s
      - counterexample
    * - ``audit-chase-cut``
      - as ``audit-lists`` with the chase cut seen only in its own cycle
-     - 844,503
-     - 11 s
+     - 1,386,838
+     - 28 s
      - counterexample
    * - ``audit-drop``
      - as ``audit-cuts`` with a cut that ends a drop
-     - 3,993,590
-     - 64 s
+     - 4,020,347
+     - 116 s
      - counterexample
    * - ``return-one-output``
      - as ``return`` with one output
-     - 12,288
+     - 11,260
      - 0 s
      - counterexample, expected
 

@@ -148,6 +148,13 @@ Giving the free-list pop the port in every cycle without a link read let the ing
 
 ``greta_freeq`` asserts in every run that the prefetch queue is never empty for more than four cycles in a row while the return queue, a free list or the never-used cells hold a cell, outside a memory test. The longest such wait seen was four cycles, in 80 seeds of run random in a scratch build. With the bound set to three, seeds 6 and 20 of run random fail on that assertion.
 
+Test of the free lists after a cut
+----------------------------------
+
+``audit_list_cut_rate`` (run audit) fails on the RTL of release 1.0.2 (``310f275``) and passes on the RTL that appends to the shorter free list (``921587d``), in sign-off's bench check with every other run passing. After every cell has been handed out once, queue 8 holds all but eight cells with the auditor off, ``INJ_NP`` damages the link of the first cell appended to a free list, and 600 more dequeues put about 300 cells beyond the break. With the auditor on for four idle passes, ``CNT_AUDIT_CUT`` must count one cut, ``CNT_AUDIT_RECLAIM`` must count returned cells and ``STATUS.FREE_COUNT`` must equal the model's (609). Then 593 cells for queue 10 are offered at every edge with nothing else, and at least 585 must be accepted within 601 edges with ``in_ready`` never low at two edges in a row.
+
+On 1.0.2 it fails with ``took 455 of 593 cells in 601 edges ... in_ready low at 146 edges``, because the cut list is emptied first and the other list then yields a cell every other cycle. With the appends to the shorter list it accepts 593 of 593, with ``in_ready`` never low.
+
 Tests of the trunk gate and the ingress sleep
 ---------------------------------------------
 
