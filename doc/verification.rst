@@ -40,7 +40,7 @@ The figures are from sign-off at the RTL frozen at ``3bf2152``, with the draw of
 
 A release judges the bank by its design bench alone, and sign-off reports that figure beside the one with both benches.
 
-In release 1.0.2's sign-off (run 034, on the RTL of ``4cb24c7`` with the bench of ``310f275``) the top's bench catches 27 of 30 mutants over all modules and 19 of 20 in control logic, and covers 98.2% of lines (1,312 of 1,336) and 96.0% of branches (531 of 553). The bank catches 29 of 30 and 16 of 20 with both benches, 27 of 30 (90.0%) and 15 of 20 (75.0%) with its design bench alone, which covers 98.8% of its lines and 94.1% of its branches (100% and 96.1% with both). The survivors of the top's bench, and of the bank's two benches together, are those of `Survivors`_; sign-off names no survivor of the bank's design bench alone.
+In release 1.0.3's sign-off (run 035, at ``921587d``) the top's bench catches 27 of 30 mutants over all modules and 19 of 20 in control logic, and covers 98.2% of lines (1,315 of 1,339) and 96.0% of branches (532 of 554). The bank catches 29 of 30 and 16 of 20 with both benches, 27 of 30 (90.0%) and 15 of 20 (75.0%) with its design bench alone, which covers 98.8% of its lines and 94.1% of its branches (100% and 96.1% with both). The survivors of the top's bench, and of the bank's two benches together, are those of `Survivors`_; sign-off names no survivor of the bank's design bench alone.
 
 Tests of the faults found by the protocol models
 ------------------------------------------------
@@ -146,7 +146,7 @@ Each test below fails on the RTL of release 1.0.1 (``5ccc48b``) and passes on th
 
 Giving the free-list pop the port in every cycle without a link read let the ingress take one cell a cycle beside requests that read no link. The audit run then failed in ``audit_sweep_port_a``, whose traffic at 85% of the edges brought an allocation and a free into one cycle often enough to fill the auditor's mark queue (the same assertion fired at edge 119,492). With the ingress held from 28 marks, every run passes.
 
-``greta_freeq`` asserts in every run that the prefetch queue is never empty for more than four cycles in a row while the return queue, a free list or the never-used cells hold a cell, outside a memory test. The longest such wait seen was four cycles, in 80 seeds of run random in a scratch build. With the bound set to three, seeds 6 and 20 of run random fail on that assertion.
+``greta_freeq`` asserts in every run that the prefetch queue is never empty for more than four cycles in a row while the return queue, a free list or the never-used cells hold a cell, outside a memory test. The longest such wait seen was four cycles, in 80 seeds of run random in a scratch build of release 1.0.2's RTL. With the bound set to three, seeds 6 and 20 of run random fail on that assertion. On the RTL of ``921587d`` the same 80 seeds pass with the bound of four, in a scratch build that was not run with the bound set to three.
 
 Test of the free lists after a cut
 ----------------------------------

@@ -420,3 +420,21 @@ Slack in ns at slow_1p08V_125C in the functional mode. Placed runs have ideal cl
      - 0
      - 0
      - 640,739
+   * - 035-release
+     - greta_bank
+     - clean ``make signoff`` at ``921587d``: SIGNOFF PASS, and with the release bars; every own check passes; release 1.0.3
+     - +0.806
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 432,317
+   * - 035-release
+     - greta_pb
+     - clean ``make signoff`` at ``921587d``: SIGNOFF PASS, and with the release bars; every own check passes; ``make handoff``; release 1.0.3
+     - +0.200
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 641,343
