@@ -8,7 +8,7 @@ The commit differs from release 1.0.2 (``310f275``, run 034) in one fault of the
 Cause and fix
 -------------
 
-Specification rule 5 appended strictly in turn. After the walk cut one list behind its two good cells and the auditor returned the 301 cells beyond the break, the returns were shared alike, so the lists held 152 and 453 cells. The pops alternate, and a pop of one list is a chase that yields a pointer every other cycle, so once the short list ran out the four-entry prefetch queue ran dry at every other edge. The fix loads the append target at every edge with the shorter list by that cycle's counts, a register, so the comparison stays out of the append's path.
+Specification rule 5 appended strictly in turn. After the walk cut one list behind its two good cells and the auditor returned the 301 cells beyond the break, the returns were shared alike, so the cut list stayed about 300 cells shorter than the other. The pops alternate, and a pop of one list is a chase that yields a pointer every other cycle, so once the short list ran out the four-entry prefetch queue ran dry at every other edge. The fix loads the append target at every edge with the shorter list by that cycle's counts, a register, so the comparison stays out of the append's path.
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +17,7 @@ Specification rule 5 appended strictly in turn. After the walk cut one list behi
      - Release 1.0.2 RTL
      - ``921587d``
    * - Cells accepted in 601 edges
-     - 455 (all 593 in 878 cycles)
+     - 455
      - 593
    * - Edges with ``in_ready`` low
      - 146

@@ -12,7 +12,7 @@ The picture is the routed top of run 035.
 
 **Release 1.0.3 is commit `921587d`, signed off at both levels.** Its `make signoff`, run once from a clean checkout (run 035), gives SIGNOFF PASS at `greta_bank` (28 checks) and at `greta_pb` (29), every own check passes on its final views, and every fault case is detected; `signoff/pending` is empty. `signoff run --release` on the same build gives SIGNOFF PASS at both levels (29 and 30 checks). `make handoff` on that build then wrote every hand-off view of both levels under `build/handoff/` (`doc/integration.rst`, Hand-off views), the merged SPEF of each corner and the clock-skew report among them. The commits after `921587d` change run records and documents only.
 
-Release 1.0.3 mends one fault of the top's RTL that broke the interface's rules on legal input. Freed and returned cells were appended to the two free lists in turn, so a list that the auditor had cut stayed short, and once it was empty the ingress took one cell every other cycle (593 cells in 878 cycles with 609 cells free). They are now appended to the shorter list. The top bench has a test that fails on release 1.0.2 (`doc/verification.rst`, Test of the free lists after a cut). The bank's RTL, constraints and floorplan are release 1.0.1's, its sign-off figures equal run 030's apart from its power (22.62 mW, from the bench's activity), and its final DEF is byte for byte run 033's. The top's new layout is a full run of the flow: no ECO script or patch outside the flow was made for this release, and none is kept.
+Release 1.0.3 mends one fault of the top's RTL that broke the interface's rules on legal input. Freed and returned cells were appended to the two free lists in turn, so a list that the auditor had cut stayed short, and once it was empty the ingress took one cell every other cycle (455 of 593 cells offered at every edge accepted in 601 cycles, with 609 cells free, in the bench on release 1.0.2's RTL). They are now appended to the shorter list. The top bench has a test that fails on release 1.0.2 (`doc/verification.rst`, Test of the free lists after a cut). The bank's RTL, constraints and floorplan are release 1.0.1's, its sign-off figures equal run 030's apart from its power (22.62 mW, from the bench's activity), and its final DEF is byte for byte run 033's. The top's new layout is a full run of the flow: no ECO script or patch outside the flow was made for this release, and none is kept.
 
 Figures come from the runs that they name, each recorded under `runs/` with its commit. Run 035 is a clean `make signoff` of commit `921587d`: a fresh clone, an empty `build/`, the top's routing and ECO stages at 8 threads and every other stage at 4 (`runs/035-release.rst`). Bench figures are sign-off's bench check in run 035, on the RTL and bench of that commit.
 
