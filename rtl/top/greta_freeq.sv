@@ -5,8 +5,8 @@
 // enter a short return queue and go straight to the prefetch queue when it
 // has room, else they are appended to the shorter of the two free lists. A
 // pop reads the list head's link on next-pointer port B when no dequeue uses
-// it, and the lists are popped in turn, so one pointer a cycle comes out
-// although each list's chase takes two cycles.
+// it, and the lists are popped in turn, so while both hold cells one pointer
+// a cycle comes out although each list's chase takes two cycles.
 
 module greta_freeq #(
   // Both powers of two, because the queues' pointers wrap by themselves
@@ -406,19 +406,31 @@ module greta_freeq #(
 `ifndef SYNTHESIS
   // Refill wait. While dequeues that follow links hold port B, the prefetch
   // queue is refilled from their freed cells, which reach it four cycles
-  // after the first such select.
+  // after the first such select. While one free list is empty and the other
+  // holds cells, the pops come from that list alone, one every other cycle,
+  // and the wait can last one cycle more. one_list_wait records that state
+  // in the cycle before the wait and in any cycle of it.
   logic [2:0] refill_wait;
+  logic       one_list_wait;
+  logic       waiting;
+  logic       one_list;
+
+  assign waiting = !available && !hold && !reinit
+                   && (ret_count != '0 || count[0] != '0 || count[1] != '0 || fresh_left);
+  assign one_list = (count[0] == '0) != (count[1] == '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       refill_wait <= '0;
+      one_list_wait <= 1'b0;
     end else begin
-      assert (refill_wait <= 3'd4);
-      if (!available && !hold && !reinit
-          && (ret_count != '0 || count[0] != '0 || count[1] != '0 || fresh_left)) begin
+      assert (refill_wait <= (one_list_wait ? 3'd5 : 3'd4));
+      if (waiting) begin
         refill_wait <= (refill_wait == 3'd7) ? 3'd7 : refill_wait + 3'd1;
+        one_list_wait <= one_list_wait | one_list;
       end else begin
         refill_wait <= '0;
+        one_list_wait <= one_list;
       end
     end
   end
