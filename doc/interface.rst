@@ -120,6 +120,7 @@ A cell is accepted at every rising edge of ``clk`` at which ``in_valid`` and ``i
 - while no free cell is available (all 1,024 cells are held by queues or in flight);
 - while the write buffers could overflow (see `Throughput and the write buffer`_);
 - while the free-pointer prefetch queue refills, for at most 4 cycles after dequeues have held the next-pointer read port (a dequeue that follows a link to a next cell holds it for one cycle, so dequeues of two or more queues with cells can hold it in consecutive cycles);
+- while one free list is empty and the other holds the free cells, which can follow a damaged link on a free list until the cells beyond the break are returned or appended cells refill it. One list gives a cell only every other cycle, so the ingress then takes at most one cell in two cycles, and a refill after dequeues that held the next-pointer read port can last 5 cycles;
 - while the auditor's queue of traffic marks is nearly full (28 of 32). The queue takes a mark for every allocation, free and returned cell and writes one a cycle, less one write in three cycles at most while the auditor waits for a marked word, so it can fill while these come at more than two in three cycles, and it stays full while they come at one a cycle;
 - while a memory test runs, from the write to ``BIST_CTRL`` until its end;
 - while the ingress sleeps, after eight edges at which ``in_valid`` was low. ``in_ready`` rises in the cycle after the first edge at which ``in_valid`` is high again, so a cell offered to a sleeping buffer is accepted at its second edge.

@@ -360,7 +360,7 @@ Update point
 Free pointers
 ~~~~~~~~~~~~~
 
-5. A pop is taken from the free list whose turn it is. If that list is empty or its chase is out, the pop is taken from the other list, and the turn then passes to the list that was not popped. An append goes to the shorter list, by the counts of the cycle before (list 0 when they are equal). A cut or a broken chase that shortens one list is then made up by the cells appended after it, so both lists keep cells for the pops to alternate between.
+5. A pop is taken from the free list whose turn it is. If that list is empty or its chase is out, the pop is taken from the other list, and the turn then passes to the list that was not popped. An append goes to the shorter list, by the counts of the cycle before (list 0 when they are equal). A cut or a broken chase that shortens one list is then made up by the cells appended after it.
 6. A freed, dropped or reclaimed cell enters a return queue of four entries. In each cycle the oldest entry goes to the prefetch queue if that has room, and the next one (the oldest, if the prefetch queue is full) is appended to a free list if no link is written on NP port A in that cycle. A reclaimed cell enters only in a cycle in which no cell is freed or dropped. No pop is started in a cycle in which the return queue feeds the prefetch queue, and the last cell of a free list is not popped while an append to that list waits. The return queue never holds more than three cells.
 
 Marks and reclaim

@@ -182,16 +182,16 @@ A cell is handed out from a short prefetch queue in ``greta_freeq``. The prefetc
 - A counter that hands out the cells never used since reset or BIST, from 0 upward. The free lists start empty, so no initialization walk through NP is needed, and the contents that BIST leaves in NP are harmless.
 - The two free lists, popped in turn.
 
-Popping a list is the same one-cycle chase as a dequeue, so one list would give a pointer only every other cycle and ingress into an empty buffer would fall to 50 M/s. With two lists the refill keeps up with one cell per cycle. A pop uses NP port B when the prefetch queue runs low and no dequeue follows a link in that cycle. A request for an empty queue, for an invalid code or for a queue's last cell reads no link, so it leaves the port to the pop. While dequeues that follow links hold the port in consecutive cycles, the prefetch queue is refilled from their freed cells, which reach it four cycles after the first such select, so ``in_ready`` can drop for at most four cycles. An assertion in ``greta_freeq`` checks that bound in every bench run. The lists follow these rules:
+Popping a list is the same one-cycle chase as a dequeue, so one list would give a pointer only every other cycle and ingress into an empty buffer would fall to 50 M/s. While both lists hold cells, the refill keeps up with one cell per cycle. A pop uses NP port B when the prefetch queue runs low and no dequeue follows a link in that cycle. A request for an empty queue, for an invalid code or for a queue's last cell reads no link, so it leaves the port to the pop. While dequeues that follow links hold the port in consecutive cycles, the prefetch queue is refilled from their freed cells, which reach it four cycles after the first such select, so ``in_ready`` can drop for at most four cycles (five while one list is empty). An assertion in ``greta_freeq`` checks that bound in every bench run. The lists follow these rules:
 
-5. A pop is taken from the free list whose turn it is. If that list is empty or its chase is out, the pop is taken from the other list, and the turn then passes to the list that was not popped. An append goes to the shorter list, by the counts of the cycle before (list 0 when they are equal). A cut or a broken chase that shortens one list is then made up by the cells appended after it, so both lists keep cells for the pops to alternate between.
-6. A freed cell goes to the prefetch queue if it has room in that cycle. Otherwise it waits in a one-entry return register and is appended in the first cycle in which no link is written on port A. No pop is started while the return register is full.
+5. A pop is taken from the free list whose turn it is. If that list is empty or its chase is out, the pop is taken from the other list, and the turn then passes to the list that was not popped. An append goes to the shorter list, by the counts of the cycle before (list 0 when they are equal). A cut or a broken chase that shortens one list is then made up by the cells appended after it.
+6. A freed, dropped or reclaimed cell enters a return queue of four entries. In each cycle the oldest entry goes to the prefetch queue if that has room, and the next one (the oldest, if the prefetch queue is full) is appended to a free list if no link is written on NP port A in that cycle. A reclaimed cell enters only in a cycle in which no cell is freed or dropped. No pop is started in a cycle in which the return queue feeds the prefetch queue, and the last cell of a free list is not popped while an append to that list waits. The return queue never holds more than three cells.
 
-Without the return register a freed cell that finds the prefetch queue full would be appended at once, and that append can fall in the cycle in which an enqueue writes its link, which needs a second write on port A.
+Without the return queue a freed cell that finds the prefetch queue full would be appended at once, and that append can fall in the cycle in which an enqueue writes its link, which needs a second write on port A.
 
 A dequeued cell is freed only after its bank read has passed the write-buffer match at edge 3. A reallocated cell can then never forward new data into an old read.
 
-``STATUS.FREE_COUNT`` counts the cells that no queue and no pipeline holds: the never-used cells, both free lists, the return register and the prefetch queue.
+``STATUS.FREE_COUNT`` counts the cells that no queue and no pipeline holds: the never-used cells, both free lists, the return queue and the prefetch queue.
 
 Soft errors
 -----------
@@ -231,7 +231,7 @@ Normal traffic moves cells under the walk, and the marks tell a moved cell from 
 7. Each cell has a traffic mark and a walk mark. Allocation (a pointer taken from the prefetch queue) and free (a dequeued or dropped cell returned) set the traffic mark. Only the walk sets the walk mark. Traffic never clears the walk mark.
 8. The walk breaks at a cell that it reaches with its walk mark set and its traffic mark clear. A cell with both marks set has moved during the pass and is walked normally.
 9. Within a pass the walk takes the queues first and the free lists after them.
-10. The sweep decides each cell in turn. A cell with either mark set, or held in the prefetch queue, the enqueue pipeline, the dequeue pipeline or the return register, is reached. A cell that is not reached and was not reached in the pass before is returned to a free list. The sweep clears both marks of each cell as it decides it, not in bulk at the start of a pass.
+10. The sweep decides each cell in turn. A cell with either mark set, or held in the prefetch queue, the enqueue pipeline, the dequeue pipeline or the return queue, is reached. A cell that is not reached and was not reached in the pass before is returned to a free list. The sweep clears both marks of each cell as it decides it, not in bulk at the start of a pass.
 11. The walk keeps its position as a count from the list's head. Every dequeue select or pop of the walked list lowers it by one.
 12. If the select or pop removes the walk's own cell, the walk drops its read in flight and starts again at the list's head once no chase of that list is out.
 13. A cut by the walk is applied only if the walk's cell is still in the list in the cycle that applies it, and keeps the walk's position plus one cells, counted from the current head. A chase cut of the list ends the walk of that list.
