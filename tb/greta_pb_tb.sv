@@ -2617,6 +2617,9 @@ module greta_pb_tb;
 
     phase("audit_list_cut_rate: a free list cut by the walk, then a cell offered at every edge");
     audit_list_cut_rate(8, 10, 5);
+
+    phase("audit_cut_list_chase: a free list cut by the walk, then dequeue bursts that hold port B with a cell offered at every edge");
+    audit_cut_list_chase(8, 10, 400);
   endtask
 
   // The leak queue gets a long frame whose first link is damaged, and the chase
@@ -2667,15 +2670,34 @@ module greta_pb_tb;
     check_registers();
   endtask
 
-  // Every cell is handed out once, then the hold queue keeps all but eight.
-  // With the prefetch queue full, every freed cell is appended to a free
-  // list, and the first append takes the damaged link, so about half of the
-  // 601 cells freed after it lie beyond the break. Once the auditor has cut
-  // that list and returned them, the ingress alone must take a cell at every
-  // edge, since no dequeue, memory test or shortage of cells can hold it off.
-  task automatic audit_list_cut_rate(int hold_queue, int feed, int position);
+  // The hold queue keeps all but eight cells with the auditor off. With the
+  // prefetch queue full, every freed cell is appended to a free list, and the
+  // first append takes the damaged link, so about half of the 601 cells freed
+  // after it lie beyond the break.
+  task automatic damage_free_list(int hold_queue, int position);
     localparam int KEPT = CELLS - 8;
     localparam int FREED = 601;
+
+    // Eight cells free
+    audit_enable(1'b0);
+    fill_buffer(hold_queue, hold_queue, KEPT);
+    wait_quiet();
+
+    // Damaged append, then the rest of the frees
+    axi_write(REG_INJ_NP, 32'h8000_0000 | 32'(position));
+    request(hold_queue);
+    wait_quiet();
+    model.list_link_damaged();
+    check_register(REG_INJ_NP);
+    for (int i = 1; i < FREED; i++) request(hold_queue);
+    wait_quiet();
+  endtask
+
+  // Every cell is handed out once before the list is damaged, so that every
+  // freed cell is appended. Once the auditor has cut that list and returned
+  // the cells beyond the break, the ingress alone must take a cell at every
+  // edge, since no dequeue, memory test or shortage of cells can hold it off.
+  task automatic audit_list_cut_rate(int hold_queue, int feed, int position);
     localparam int SPARE = 16;
     int cuts_before;
     int reclaims_before;
@@ -2696,19 +2718,7 @@ module greta_pb_tb;
     fill_buffer(9, 9, CELLS);
     drain();
 
-    // Eight cells free
-    audit_enable(1'b0);
-    fill_buffer(hold_queue, hold_queue, KEPT);
-    wait_quiet();
-
-    // Damaged append, then the rest of the frees
-    axi_write(REG_INJ_NP, 32'h8000_0000 | 32'(position));
-    request(hold_queue);
-    wait_quiet();
-    model.list_link_damaged();
-    check_register(REG_INJ_NP);
-    for (int i = 1; i < FREED; i++) request(hold_queue);
-    wait_quiet();
+    damage_free_list(hold_queue, position);
 
     // Cut and return
     cuts_before = model.counter[CNT_AUDIT_CUT];
@@ -2749,6 +2759,131 @@ module greta_pb_tb;
     wait_quiet();
     drain();
     check_registers();
+  endtask
+
+  // Once the walk has cut the damaged free list, and before the cells beyond
+  // the break come back, the cut list holds a few cells, so the pops soon
+  // take the other list alone, one every other cycle. A cell for the chase
+  // queue or the queue after it is then offered at every edge, and bursts of
+  // requests alternate between the hold queue and the chase queue. Both hold
+  // cells, so every dequeue follows a link and holds next-pointer port B, and
+  // greta_freeq's refill assertion meets waits with one list empty. The state
+  // ends within a few hundred edges, once frees that the prefetch queue has
+  // no room for are appended to the empty list, so the window is short and
+  // the case runs twice.
+  //
+  // A read at every edge leaves the write buffers no cycle to drain, and
+  // allocations and frees together can fill the auditor's traffic-mark
+  // queue, so in_ready also falls for reasons that the pins do not tell apart
+  // from the refill. The longest low run is printed and not judged.
+  task automatic audit_cut_list_chase(int hold_queue, int chase_queue, int window);
+    localparam int LEAD = 16;
+    int cuts_before;
+    int reclaims_before;
+    int cuts;
+    int reclaims;
+    int free_cut;
+    int free_end;
+    longint walk_start;
+    int accepted;
+    int low;
+    int run;
+    int longest;
+    int bursts;
+    int requests;
+    int length;
+    int burst_left;
+    int gap_left;
+    bit hold_next;
+    logic [31:0] status;
+
+    // Every cell handed out once
+    core_reset(16);
+    cycles(8);
+    fill_buffer(9, 9, CELLS);
+    drain();
+
+    for (int round = 1; round <= 2; round++) begin
+      cuts_before = model.counter[CNT_AUDIT_CUT];
+      reclaims_before = model.counter[CNT_AUDIT_RECLAIM];
+      damage_free_list(hold_queue, $urandom_range(9));
+
+      // Walk until the cut
+      walk_start = edge_count;
+      audit_enable(1'b1);
+      poll_counter(CNT_AUDIT_CUT, cuts_before + 1, 2, "audit_cut_list_chase: cut of the damaged free list");
+      read_counter(CNT_AUDIT_RECLAIM, reclaims);
+      axi_read(REG_STATUS, status, 1'b0);
+      free_cut = status[10:0];
+      $display("%0d: audit_cut_list_chase round %0d: cut counted %0d edges after the auditor was enabled, FREE_COUNT %0d, %0d cells returned",
+               edge_count, round, edge_count - walk_start, free_cut, reclaims - reclaims_before);
+      if (reclaims != reclaims_before)
+        fail($sformatf("audit_cut_list_chase: %0d cells returned before the cut was counted",
+                       reclaims - reclaims_before));
+
+      // A cell at every edge, and request bursts once the chase queue holds
+      // cells. A burst starts only while both queues hold more cells than it
+      // takes from them, so that no request meets a queue's last cell.
+      accepted = 0;
+      low = 0;
+      run = 0;
+      longest = 0;
+      bursts = 0;
+      requests = 0;
+      length = 0;
+      burst_left = 0;
+      gap_left = LEAD;
+      hold_next = 1'b1;
+      for (int i = 0; i < window; i++) begin
+        if (in_pending.size() == 0)
+          send($urandom_range(3) == 0 ? chase_queue + 1 : chase_queue, 1'($urandom_range(1)));
+        if (burst_left == 0 && gap_left == 0) begin
+          if (length == 0) length = $urandom_range(12, 1);
+          if (model.count(hold_queue) >= length / 2 + 2 && model.count(chase_queue) >= length / 2 + 2) begin
+            burst_left = length;
+            gap_left = $urandom_range(12);
+            length = 0;
+            bursts++;
+          end
+        end
+        if (burst_left > 0) begin
+          request_at(hold_next ? hold_queue : chase_queue, edge_count + 1);
+          hold_next = !hold_next;
+          burst_left--;
+          requests++;
+        end else if (gap_left > 0)
+          gap_left--;
+
+        @(posedge clk);
+        if (in_accepted) accepted++;
+        if (ready_ring[edge_count % 64]) run = 0;
+        else begin
+          run++;
+          low++;
+        end
+        if (run > longest) longest = run;
+      end
+      wait_sent();
+      read_counter(CNT_AUDIT_RECLAIM, reclaims);
+      axi_read(REG_STATUS, status, 1'b0);
+      free_end = status[10:0];
+      $display("%0d: audit_cut_list_chase round %0d: %0d cells accepted in %0d edges, in_ready low at %0d edges, longest low run %0d, %0d requests in %0d bursts, FREE_COUNT %0d after the bursts",
+               edge_count, round, accepted, window, low, longest, requests, bursts, free_end);
+      if (reclaims != reclaims_before)
+        fail($sformatf("audit_cut_list_chase: %0d cells returned by the end of the bursts, expected none so soon after the cut",
+                       reclaims - reclaims_before));
+
+      // Return of the cells beyond the break
+      drain();
+      wait_passes(4);
+      read_counter(CNT_AUDIT_CUT, cuts);
+      read_counter(CNT_AUDIT_RECLAIM, reclaims);
+      if (cuts != cuts_before + 1 || reclaims == reclaims_before)
+        fail($sformatf("audit_cut_list_chase: audit cuts %0d and reclaims %0d, expected one cut and cells returned from %0d and %0d",
+                       cuts, reclaims, cuts_before, reclaims_before));
+      model.list_link_settled(cuts, reclaims);
+      check_registers();
+    end
   endtask
 
   // Random mixed traffic with injections
