@@ -146,7 +146,7 @@ Each test below fails on the RTL of release 1.0.1 (``5ccc48b``) and passes on th
 
 Giving the free-list pop the port in every cycle without a link read let the ingress take one cell a cycle beside requests that read no link. The audit run then failed in ``audit_sweep_port_a``, whose traffic at 85% of the edges brought an allocation and a free into one cycle often enough to fill the auditor's mark queue (the same assertion fired at edge 119,492). With the ingress held from 28 marks, every run passes.
 
-``greta_freeq`` asserts in every run that the prefetch queue is never empty for more than four cycles in a row while the return queue, a free list or the never-used cells hold a cell, outside a memory test. The longest such wait seen was four cycles, in 80 seeds of run random in a scratch build of release 1.0.2's RTL. With the bound set to three, seeds 6 and 20 of run random fail on that assertion. On the RTL of ``921587d`` the same 80 seeds pass with the bound of four, in a scratch build that was not run with the bound set to three.
+``greta_freeq`` asserts in every run that the prefetch queue is never empty for more than four cycles in a row while the return queue, a free list or the never-used cells hold a cell, outside a memory test, or for more than five while one free list is empty and the other holds cells (in the cycle before the wait or in any cycle of it). The longest wait seen in run random was four cycles, in 80 seeds in a scratch build of release 1.0.2's RTL and in seeds 1 to 40 in a scratch build of ``501b87b`` that tracked the wait (seeds 6, 20 and 36). None of those 40 seeds had a wait with one list empty. With the bound set to three, seeds 6 and 20 of run random fail on release 1.0.2's RTL.
 
 Test of the free lists after a cut
 ----------------------------------
@@ -154,6 +154,13 @@ Test of the free lists after a cut
 ``audit_list_cut_rate`` (run audit) fails on the RTL of release 1.0.2 (``310f275``) and passes on the RTL that appends to the shorter free list (``921587d``), in sign-off's bench check with every other run passing. After every cell has been handed out once, queue 8 holds all but eight cells with the auditor off, ``INJ_NP`` damages the link of the first cell appended to a free list, and 600 more dequeues put about 300 cells beyond the break. With the auditor on for four idle passes, ``CNT_AUDIT_CUT`` must count one cut, ``CNT_AUDIT_RECLAIM`` must count returned cells and ``STATUS.FREE_COUNT`` must equal the model's (609). Then 593 cells for queue 10 are offered at every edge with nothing else, and at least 585 must be accepted within 601 edges with ``in_ready`` never low at two edges in a row.
 
 On 1.0.2 it fails with ``took 455 of 593 cells in 601 edges ... in_ready low at 146 edges``, because the cut list is emptied first and the other list then yields a cell every other cycle. With the appends to the shorter list it accepts 593 of 593, with ``in_ready`` never low.
+
+Test of the refill while one free list is empty
+-----------------------------------------------
+
+``audit_cut_list_chase`` (run audit) fails on the RTL of release 1.0.3 (``921587d``), whose assertion allowed four cycles in every case, and passes on ``501b87b``, in sign-off's bench check with every other run passing. It builds the damaged free list as ``audit_list_cut_rate`` does, with the ``INJ_NP`` position drawn from 0 to 9, and enables the auditor only until ``CNT_AUDIT_CUT`` counts the cut, before any cell is returned. For the next 400 edges a cell for queue 10 or 11 is offered at every edge, and bursts of 1 to 12 requests alternate between queues 8 and 10, both holding cells, with 0 to 12 cycles between bursts, so every dequeue follows a link. The queues are then drained, four passes return the cells beyond the break and every register is checked. The case runs twice.
+
+On 1.0.3 the assertion fires 22 edges into the first window. On ``501b87b`` the run passes and prints, for the two rounds, 222 and 206 cells accepted in 400 edges and ``in_ready`` low at 178 and 194 edges. The longest low run (12 and 20 edges) is printed and not judged, because a burst reads at every edge, which leaves the write buffers no cycle to drain, and the pins do not tell that apart from the refill wait. The bench does not reach inside the design, so it does not print the list counts. A scratch build that printed them showed the lists at 2 and 302 cells when the bursts began, one list empty at 200 and 123 edges of the two windows, and the wait at five cycles six times, each with one list empty.
 
 Tests of the trunk gate and the ingress sleep
 ---------------------------------------------
