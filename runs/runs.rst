@@ -438,3 +438,21 @@ Slack in ns at slow_1p08V_125C in the functional mode. Placed runs have ideal cl
      - 0
      - 0
      - 641,343
+   * - 036-release
+     - greta_bank
+     - clean ``make signoff`` at ``0c2472d``: SIGNOFF PASS, and with the release bars; every own check passes; layout byte for byte run 035's; release 1.0.4
+     - +0.806
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 432,317
+   * - 036-release
+     - greta_pb
+     - clean ``make signoff`` at ``0c2472d``: SIGNOFF PASS, and with the release bars; every own check passes; ``make handoff``; layout byte for byte run 035's; release 1.0.4
+     - +0.200
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 641,343
