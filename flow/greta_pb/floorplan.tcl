@@ -95,7 +95,9 @@ place_pin_row $north_pins north [expr {$qtab_east + 20.0}] [expr {$nptr_west - 2
 
 # Power grid. Six taps a rail on TopMetal2, three on each of the north and
 # south edges, each joined to its partner by a vertical trunk of two 25 um
-# lines (TopMetal2 needs slits above 30 um), sized for 0.12 A a rail. Horizontal TopMetal2 fingers
+# lines (TopMetal2 needs slits above 30 um), sized for 0.12 A a rail. The
+# lines stand 5 um apart, the kit's recommended space beside a line wider
+# than 5 um over a run of more than 50 um (TM2.bR). Horizontal TopMetal2 fingers
 # cross the whole top and are cut where they meet the other rail's trunk,
 # so the fingers of the two rails interleave. They drop onto the banks'
 # TopMetal1 pins and onto the band's TopMetal1 straps over Metal1 rails.
@@ -109,7 +111,7 @@ set_voltage_domain -power VDD -ground VSS
 
 set top_metal2 [$tech findLayer TopMetal2]
 set trunk_line 25.0
-set trunk_slit 4.0
+set trunk_slit 5.0
 set tap_length 10.0
 set trunk_pitch [expr {$die_width / 6}]
 foreach net {VDD VSS} type {POWER GROUND} {
@@ -139,7 +141,7 @@ for {set trunk 0} {$trunk < 6} {incr trunk} {
 
 define_pdn_grid -name core
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-# At a TopMetal1 pitch of 50 um a 54 um trunk covers a whole pitch, and pdngen
+# At a TopMetal1 pitch of 50 um a 55 um trunk covers a whole pitch, and pdngen
 # can't tie the rails under it to the other rail's straps (PDN-0179)
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.0 -offset 12.5
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 40.0 -offset 10.0

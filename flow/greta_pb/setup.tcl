@@ -52,9 +52,9 @@ set macro_pin_diodes $macros
 set min_routing_layer Metal2
 set max_routing_layer TopMetal2
 
-# Threads of the routing and ECO stages. The top routes on eight, to shorten
+# Threads of the routing and ECO stages. The top routes on twelve, to shorten
 # its longest stages, and a run repeats only at the same count.
-set route_threads 8
+set route_threads 12
 
 # Placement
 set place_density 0.50
