@@ -339,7 +339,7 @@ The trunk gate stays closed for the whole idle window, so the trunk draws only l
 Layout checks
 -------------
 
-Four checks of our own read the final databases of both levels beside the sign-off command: flat timing across the hierarchy, the static IR drop with its maps, the floorplan targets, and the antenna ratios under a stricter deck. ``make layout-checks`` runs all of them on ``build/LEVEL/6_final.odb``, ``.v`` and ``.spef`` (nominal extraction), and ``make signoff`` runs it after both levels are built. A check that misses, or that can't run, exits non-zero and keeps a row in ``signoff/pending`` under its key, with its figure. The row is cleared when the check passes. Reports are written under ``build/checks/layout/``.
+Five checks of our own read the final views of both levels beside the sign-off command: flat timing across the hierarchy, the static IR drop with its maps, the floorplan targets, the antenna ratios under a stricter deck, and the TopMetal2 space beside wide lines. ``make layout-checks`` runs all of them on ``build/LEVEL/6_final.odb``, ``.v``, ``.spef`` (nominal extraction) and ``.gds``, and ``make signoff`` runs it after both levels are built. A check that misses, or that can't run, exits non-zero. The first four then keep a row in ``signoff/pending`` under their key, with the figure, and clear it when they pass. A miss of the TopMetal2 space check is a known issue under the kit's rule name instead, and it keeps no row. Reports are written under ``build/checks/layout/``.
 
 .. list-table::
    :header-rows: 1
@@ -369,6 +369,10 @@ Four checks of our own read the final databases of both levels beside the sign-o
      - ``antenna-strict-LEVEL``
      - ``antenna_strict_LEVEL``
      - an antenna ratio over 1.1 times its rule's limit under the strict deck, any other antenna item, a deck that stops, or a report it can't read
+   * - TopMetal2 space
+     - ``topmetal2-space``
+     - none
+     - a space under 5.0 um beside a TopMetal2 line wider than 5.0 um over a parallel run of more than 50.0 um in the top's GDS (TM2.bR), a GDS without TopMetal2, a deck that stops, or a report it can't read
 
 ``make test-layout-checks`` feeds each check a bad input and expects it to fail with its message. Its misses go to a pending file of its own under ``build/checks/layout/faults/``.
 
@@ -394,6 +398,9 @@ Four checks of our own read the final databases of both levels beside the sign-o
    * - ``pin_without_antenna``
      - the bank's final database with every cell cut off ``rd_valid`` (``tests/cases/pin_without_antenna.tcl``), given to the abstract's LEF stage
      - ``pin rd_valid reaches no gate``
+   * - ``topmetal2_narrow_slit``
+     - a supply trunk of two TopMetal2 lines of 25 um, 4 um apart over 4,500 um, a GDS drawn by ``tests/cases/topmetal2_narrow_slit.py``
+     - ``(TM2.bR)``
 
 Flat timing
 ~~~~~~~~~~~
@@ -535,3 +542,11 @@ The top has not been routed, so no check has run on all its final inputs. The ch
    * - IR drop, top
      - top after the first version of run 013's clock tree, with placement parasitics, bank power from the run above, stand-in activity
      - 10.5 mV (0.88%) on VDD, 8.2 mV (0.68%) on VSS, and 1.01% and 0.88% with the bank's own drop
+
+TopMetal2 space
+~~~~~~~~~~~~~~~
+
+The kit recommends 5.0 um of space beside a TopMetal2 line wider than 5.0 um where the parallel run is more than 50.0 um (TM2.bR). The router keeps it, since the kit's LEF gives TopMetal2 that spacing table, but the floorplan draws the supply trunks, their taps and the bridges to the fingers itself. The sign-off command's DRC does not report the rule. The kit's KLayout deck has it in its TopMetal2 table, but there it is a separation check between the layer and the layer's own wide part, which skips every pair of distinct lines. Run by the kit's ``run_drc.py`` with ``--table=topmetal2`` and the recommended rules on, it passed two 25 um lines 4 um apart over 4,500 um, and two 10 um lines 3 um apart over 100 um.
+
+``scripts/layout/topmetal2_space.py`` therefore runs a deck of its own, ``scripts/layout/topmetal2_space.drc``, in KLayout in batch on ``build/greta_pb/6_final.gds``, which holds the banks' layouts too. The wide part is the layer sized down and up by 2.5 um. Two wide lines are checked with a space check on that part, and a narrow line beside a wide one with a separation check between the narrow rest and the wide part, both with the projection metric and a run above 50.0 um. Every item is listed in ``violations.txt`` with its centre. The check fails on any item, on a GDS whose top cell has no TopMetal2, and on a deck that stops or writes no ``TM2.bR`` category. It reads no other TopMetal2 rule, which sign-off's DRC covers.
+

@@ -506,7 +506,7 @@ Power grid and IR drop
 
 In the bank, Metal1 rails follow the rows, horizontal Metal5 straps cross the SRAMs' vertical Metal4 supply pins, and vertical TopMetal1 straps tie the two together and are the bank's supply pins.
 
-The top's supply enters through three taps per rail on TopMetal2 on the north edge and three on the south edge. TopMetal2 is horizontal in the kit, but the top draws a vertical TopMetal2 trunk from each tap to its partner on the other edge. Horizontal TopMetal2 fingers, interleaved by rail, leave the trunks and drop onto the banks' TopMetal1 pins and the band's grid. Trunks and fingers share the layer, so a finger stops short of the next trunk of the other rail. No TopMetal2 line is wider than 30 um, because wider lines need slits, so a trunk is two or more lines.
+The top's supply enters through three taps per rail on TopMetal2 on the north edge and three on the south edge. TopMetal2 is horizontal in the kit, but the top draws a vertical TopMetal2 trunk from each tap to its partner on the other edge. Horizontal TopMetal2 fingers, interleaved by rail, leave the trunks and drop onto the banks' TopMetal1 pins and the band's grid. Trunks and fingers share the layer, so a finger stops short of the next trunk of the other rail. No TopMetal2 line is wider than 30 um, because wider lines need slits, so a trunk is two or more lines. The lines of a trunk stand 5 um apart, because the kit recommends that space beside a TopMetal2 line wider than 5 um over a parallel run of more than 50 um (TM2.bR).
 
 The limit is 2% static drop per rail at 1.25 times full-load power. Static drop scales with current, so that is 1.6% at the measured power, split as 1.0% in the top and 0.6% in the bank because the two add.
 

@@ -21,12 +21,12 @@ POWER_TABLE ?= build/checks/gatesim/power/table.csv
 
 OWN_CHECKS += layout-checks test-layout-checks
 
-.PHONY: layout-checks flat-timing ir-map final-floorplan antenna-strict test-layout-checks
+.PHONY: layout-checks flat-timing ir-map final-floorplan antenna-strict topmetal2-space test-layout-checks
 
 # Every check runs even when one before it fails
 layout-checks:
 	@status=0; \
-	for target in flat-timing ir-map final-floorplan antenna-strict; do \
+	for target in flat-timing ir-map final-floorplan antenna-strict topmetal2-space; do \
 	  $(MAKE) --no-print-directory -f $(LAYOUT_MK) $$target || status=1; \
 	done; \
 	exit $$status
@@ -94,6 +94,16 @@ antenna-strict-%:
 	  --gds $(STRICT_GDS_$*) --topcell $* --key antenna_strict_$* --out $(LAYOUT_OUT)/antenna_strict/$* \
 	  --pending $(LAYOUT_PENDING)
 
+# TopMetal2 space beside wide lines (TM2.bR) on the top's GDS, which holds
+# the banks' layouts too. The kit's form of the rule passes two wide lines at
+# any space, so the check runs a deck of its own. A miss is a known issue
+# under the rule's name, not a row in signoff/pending.
+TOPMETAL2_GDS ?= build/greta_pb/6_final.gds
+
+topmetal2-space:
+	python3 scripts/layout/topmetal2_space.py --gds $(TOPMETAL2_GDS) --topcell greta_pb \
+	  --out $(LAYOUT_OUT)/topmetal2_space
+
 # Each check must fail on its bad input, with its message. Misses go to a
 # pending file of their own, never to signoff/pending.
 LAYOUT_FAULTS := $(LAYOUT_OUT)/faults
@@ -134,6 +144,11 @@ test-layout-checks:
 	  --deck $(LAYOUT_FAULTS)/antenna_long_wire/strict.drc --gds $(LAYOUT_FAULTS)/antenna_long_wire/wire.gds \
 	  --topcell antenna_long_wire --key antenna_strict_fault --out $(LAYOUT_FAULTS)/antenna_long_wire \
 	  --pending $(LAYOUT_FAULTS)/pending,over the allowed)
+	@mkdir -p $(LAYOUT_FAULTS)/topmetal2_narrow_slit
+	$(KLAYOUT_PYTHON) tests/cases/topmetal2_narrow_slit.py $(LAYOUT_FAULTS)/topmetal2_narrow_slit/trunk.gds
+	$(call layout_expect_failure,topmetal2_narrow_slit,python3 scripts/layout/topmetal2_space.py \
+	  --gds $(LAYOUT_FAULTS)/topmetal2_narrow_slit/trunk.gds --topcell topmetal2_narrow_slit \
+	  --out $(LAYOUT_FAULTS)/topmetal2_narrow_slit,(TM2.bR))
 	@mkdir -p $(LAYOUT_FAULTS)/pin_without_antenna
 	FAULT_DIR=$(LAYOUT_FAULTS)/pin_without_antenna openroad -no_init -exit -db $(FINAL_ODB_greta_bank) \
 	  tests/cases/pin_without_antenna.tcl > $(LAYOUT_FAULTS)/pin_without_antenna/damage.log 2>&1
