@@ -2207,15 +2207,19 @@ module greta_pb_tb;
     wait_quiet();
   endtask
 
-  task automatic run_bist();
+  // Length of a memory test on an idle buffer
+  localparam int BIST_LENGTH = 10300;
+
+  task automatic run_bist(longint limit = 60000);
     logic [31:0] data;
     longint start = edge_count;
     axi_write(REG_BIST_CTRL, 32'h1);
     do begin
       cycles(400);
       axi_read(REG_STATUS, data, 1'b0);
-      if (edge_count - start > 60000) begin
-        fail("memory test did not finish");
+      if (edge_count - start > limit) begin
+        fail($sformatf("memory test did not finish within %0d cycles of its start, expected about %0d on an idle buffer",
+                       limit, BIST_LENGTH));
         $finish;
       end
     end while (!data[17] || data[16] || bist_state != 0);
@@ -2314,6 +2318,31 @@ module greta_pb_tb;
     request(9);
     wait_quiet();
     check_queue_count(9);
+
+    phase("bist_idle_quiet: a memory test on an idle buffer with the auditor stopped");
+    audit_enable(1'b0);
+    wait_quiet();
+    run_bist(2 * BIST_LENGTH);
+    $display("memory test ran for %0d cycles", bist_cycles);
+    if (bist_cycles > BIST_LENGTH + BIST_LENGTH / 50)
+      fail($sformatf("memory test on an idle buffer took %0d cycles, expected about %0d", bist_cycles, BIST_LENGTH));
+    send_frame(9, 2);
+    request(9);
+    request(9);
+    wait_quiet();
+
+    phase("bist_done_reset: a core reset at its minimum length after a completed memory test");
+    axi_read(REG_STATUS, data, 1'b0);
+    if (!data[17]) fail("STATUS.BIST_DONE clear after a completed memory test, expected 1");
+    core_reset(16);
+    axi_read(REG_STATUS, data, 1'b0);
+    if (data[18:16] != 3'b000)
+      fail($sformatf("STATUS.BIST_BUSY, BIST_DONE, BIST_FAIL %b after a core reset, expected 000 (reset values)",
+                     data[18:16]));
+    check_registers();
+
+    // The core reset sets CTRL.AUDIT_EN again and clears IRQ_ENABLE
+    axi_write(REG_IRQ_ENABLE, 32'h0000_0080);
 
     phase("bist_cut_frame: the test started while the rest of a frame cut by the chase is dropped");
     bist_cut_frame(11, 1'b0);
