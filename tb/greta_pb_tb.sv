@@ -2337,8 +2337,8 @@ module greta_pb_tb;
     core_reset(16);
     axi_read(REG_STATUS, data, 1'b0);
     if (data[18:16] != 3'b000)
-      fail($sformatf("STATUS.BIST_BUSY, BIST_DONE, BIST_FAIL %b after a core reset, expected 000 (reset values)",
-                     data[18:16]));
+      fail($sformatf("STATUS.BIST_BUSY, BIST_DONE, BIST_FAIL %b%b%b after a core reset, expected 000 (reset values)",
+                     data[16], data[17], data[18]));
     check_registers();
 
     // The core reset sets CTRL.AUDIT_EN again and clears IRQ_ENABLE
