@@ -162,6 +162,33 @@ Test of the refill while one free list is empty
 
 On 1.0.3 the assertion fires 22 edges into the first window. On ``501b87b`` the run passes and prints, for the two rounds, 222 and 206 cells accepted in 400 edges and ``in_ready`` low at 178 and 194 edges. The longest low run (12 and 20 edges) is printed and not judged, because a burst reads at every edge, which leaves the write buffers no cycle to drain, and the pins do not tell that apart from the refill wait. The bench does not reach inside the design, so it does not print the list counts. A scratch build that printed them showed the lists at 2 and 302 cells when the bursts began, one list empty at 200 and 123 edges of the two windows, and the wait at five cycles six times, each with one list empty.
 
+Tests of the memory test sequencer
+----------------------------------
+
+Two phases of run bist follow the memory test on an idle buffer. ``bist_idle_quiet`` clears ``CTRL.AUDIT_EN``, waits until no transfer is pending, and starts a memory test with nothing else running. It must end within 20,600 cycles and take at most 2% more than the interface's 10,300 cycles, and a frame then passes through the lists that the test set up. ``bist_done_reset`` then reads ``STATUS.BIST_DONE`` set, asserts ``rst_n`` for its minimum of 16 cycles, and expects ``BIST_BUSY``, ``BIST_DONE`` and ``BIST_FAIL`` at 0, their reset values, with every register equal to the model's.
+
+Each was run in sign-off's bench check on ``f3d8550`` with one line of ``rtl/top/greta_mbist_seq.sv`` changed and nothing else, and the bist run failed while every other run passed. The unchanged RTL passes all 16 items, and the idle test takes 10,254 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Change
+     - Failure in run bist
+   * - Line 143, ``if (quiet)`` inverted, so the drain moves on while the list logic is busy and waits while it is quiet
+     - ``memory test did not finish within 20600 cycles of its start, expected about 10300 on an idle buffer``
+   * - Line 116, ``bist_done <= 1'b0;`` left out of the reset branch
+     - ``STATUS.BIST_BUSY, BIST_DONE, BIST_FAIL 010 after a core reset, expected 000 (reset values)``, then ``read of 0x008: 0x00020400, expected 0x00000400``
+
+Before these phases, every memory test in the bench started with traffic or the auditor running, so some unit of the list logic was busy during the drain and the inverted condition still moved on, one cycle or so off. No core reset in the bench followed a completed test.
+
+The same probe found these gaps in the bench, which are open:
+
+- Clearing ``STATUS.BIST_DONE`` when a test starts is not tested. The model ignores ``STATUS`` bits 16 and 17 while a test runs, and with ``bist_done <= 1'b0;`` left out of the start branch (line 132) all 16 items pass.
+- A failing memory test is never seen at the top's RTL. No port can plant a fault in a macro, so ``BIST_FAIL`` and ``BIST_RESULT`` stay 0 in every run, and the compare lines of ``greta_mbist_seq`` (229 and 235) and ``greta_bank_bist`` (143) are not covered. The gate-level memory test with planted faults (*Greta-PB checks*, Memory test) reports them on the final netlists.
+- A core reset while a memory test runs is not tested at the top.
+- The bench does not check at the ports that the pipelines and write buffers were empty when the march began.
+
 Tests of the trunk gate and the ingress sleep
 ---------------------------------------------
 
