@@ -550,3 +550,5 @@ The kit recommends 5.0 um of space beside a TopMetal2 line wider than 5.0 um whe
 
 ``scripts/layout/topmetal2_space.py`` therefore runs a deck of its own, ``scripts/layout/topmetal2_space.drc``, in KLayout in batch on ``build/greta_pb/6_final.gds``, which holds the banks' layouts too. The wide part is the layer sized down and up by 2.5 um. Two wide lines are checked with a space check on that part, and a narrow line beside a wide one with a separation check between the narrow rest and the wide part, both with the projection metric and a run above 50.0 um. Every item is listed in ``violations.txt`` with its centre. The check fails on any item, on a GDS whose top cell has no TopMetal2, and on a deck that stops or writes no ``TM2.bR`` category. It reads no other TopMetal2 rule, which sign-off's DRC covers.
 
+Outside ``make``, the check ran on a GDS of the TopMetal2 shapes alone, written from the top's floorplan database. On the floorplan of ``71fe5c4``, whose trunks had 4 um slits, it reported six items, at x 187.50, 562.50, 937.50, 1,312.50, 1,687.50 and 2,062.50 um and y 2,254.40 um, one in the slit of each trunk over the die's height, while the kit's TopMetal2 table reported none. On the floorplan of ``31c360d``, with 5 um slits, it passed.
+
