@@ -63,7 +63,7 @@ Pins and supply
 
 Signal pins are on Metal3 on the west and east edges and on Metal4 on the north edge, each 1.0 um long into the block and 0.2 um wide, at the outline. The block routes on Metal2 to TopMetal2 and its abstract obstructs Metal1 to TopMetal2 over the whole outline, so the chip cannot route over it and reaches each pin from outside the outline. The block asks for no keep-out beyond its outline; its rows start at least 6 um inside it.
 
-Supply enters through three taps per rail (VDD, VSS) on TopMetal2 on the north edge and three on the south edge. Each tap is two 25 x 10 um pins 5 um apart (55 um in all), and the chip grid must connect all 24 pins. The block spends the whole static IR-drop limit of 2% per rail at 1.25 times full-load power inside itself, measured from these taps, so the chip's own drop up to the taps comes on top of it and is the chip's to budget.
+Supply enters through three taps per rail (VDD, VSS) on TopMetal2 on the north edge and three on the south edge. Each tap is two 25 x 10 um pins 5 um apart (55 um in all, against 4 um and 54 um in release 1.0.4's views), and the chip grid must connect all 24 pins. The block spends the whole static IR-drop limit of 2% per rail at 1.25 times full-load power inside itself, measured from these taps, so the chip's own drop up to the taps comes on top of it and is the chip's to budget.
 
 In the release run (run 036) the block draws 170.19 mW at full load at typical: 91.44 mW in standard cells and 78.75 mW in its SRAMs, whose figure is an estimate from their Liberty (the energy of each clock edge at the state of the port's enables, times the edges counted in the power check's window, plus leakage; *Greta-PB checks*, Power table). The hand-off table ``greta_pb_power_ir.rst`` gives the same figures. At 1.25 times that, 212.7 mW at 1.2 V, each rail carries 177.3 mA, or 29.5 mA per tap if the six taps of a rail share it evenly; how the current divides between the taps was not measured. The IR-drop analyses spread that power, instance by instance (PDNSim reports 213.00 mW spread, against 1.25 times 170.19 mW, 212.74 mW), and the static drop measured from the taps is 0.504% on VDD and 0.455% on VSS, the top's own grid and the bank's added, against the 2% limit (``make ir-map``). More than half of the block's 2% is unused, but the specification does not pass it to the chip: the chip's drop up to the taps stays the chip's own budget.
 

@@ -456,3 +456,21 @@ Slack in ns at slow_1p08V_125C in the functional mode. Placed runs have ideal cl
      - 0
      - 0
      - 641,343
+   * - 037-trunk-slit
+     - greta_bank
+     - ``make signoff`` from a fresh clone, layout of ``31c360d`` signed off at ``e563f41``: SIGNOFF PASS, and with the release bars; sign-off figures and final picture the same as run 036's
+     - +0.806
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 432,317
+   * - 037-trunk-slit
+     - greta_pb
+     - the same run, trunk slits at 5 um: SIGNOFF PASS; no TM2.bR item; own checks pass (layout checks by hand); release bars and hand-off not run
+     - +0.095
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 641,477

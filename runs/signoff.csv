@@ -23,16 +23,16 @@ greta_pb,bench_capacity_mps,100.03
 greta_pb,bench_deq_latency_cycles,7
 greta_pb,bench_load_end_ns,130276
 greta_pb,bench_load_start_ns,10276
-greta_pb,cell_area_um2,641343
+greta_pb,cell_area_um2,641477
 greta_pb,core_area_um2,1.00574e+07
 greta_pb,die_area_um2,1.01448e+07
-greta_pb,excepted_endpoints,4980
+greta_pb,excepted_endpoints,4986
 greta_pb,exceptions,11
-greta_pb,hold_slack_ns,0.05363
+greta_pb,hold_slack_ns,0.053928
 greta_pb,max_delays_ns,10
 greta_pb,period_ns,10
-greta_pb,power_mw,113.596
-greta_pb,setup_slack_ns,0.199502
+greta_pb,power_mw,113.604
+greta_pb,setup_slack_ns,0.095438
 greta_pb,synth_cells,29037
-greta_pb,timed_endpoints,32219
-greta_pb,wire_length_um,3.02031e+06
+greta_pb,timed_endpoints,32222
+greta_pb,wire_length_um,3.01906e+06
