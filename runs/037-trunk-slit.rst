@@ -14,7 +14,7 @@ Each of the top's six supply trunks is two TopMetal2 lines of 25 um over the die
    * - Layout
      - Items
    * - Top floorplan of ``71fe5c4``, TopMetal2 shapes only
-     - 6, at y 2,254.40 um and x 187.50 to 2,062.50 um, one a trunk
+     - 6, at y 2,254.40 um and x 187.50 to 2,062.50 um, one in each trunk's slit
    * - Top floorplan of ``31c360d``, TopMetal2 shapes only
      - 0
    * - This run's final top GDS (11,120 TopMetal2 polygons, 1,277 wider than 5 um)
@@ -32,7 +32,7 @@ Verdicts
 - ``greta_pb``: **SIGNOFF PASS**, 29 checks passed; not applicable: lock, frozen, rebuilt, faults, record. Setup slack +0.095438 ns (``u_qstate/g_queue[29].count_q[5]`` to ``u_qstate/g_queue[22].nonempty_q``), hold slack +0.053928 ns (``u_bank0/out_data[100]`` to ``out_data[100]``), 32,222 timed endpoints, 11 exceptions over 4,986 endpoints, cell area 641,477 um2, wire 3,019,062 um, 113.60 mW, die area 10,144,800 um2, 29,037 cells after synthesis. Electrical 28 of 28, slack 60 of 60, clocks 24 of 24, LVS 12 of 12, gatesim 24 of 24, bench 16 of 16, DRC 3 of 3. 4,697 s.
 - Mutants: the top's bench catches 27 of 30 over all modules and 19 of 20 in control logic, the bank's 29 of 30 and 16 of 20, as in run 036. Coverage: top 98.2% of lines (1,317 of 1,341) and 96.0% of branches (532 of 554), bank 100% and 96.1%.
 - Bench figures at the top: capacity 100.03 M/s, full load 76.53 M/s, dequeue latency 7 cycles, as in run 036.
-- ``greta_pb`` with ``--release`` was not run, because it would not have ended before the session did.
+- ``greta_pb`` with ``--release`` was not run. At this machine's speed it takes over an hour, and it would not have ended before this record was written.
 
 ``runs/signoff.csv`` comes from this run. Its bank rows are run 036's, and so is the bank's final picture, byte for byte.
 
@@ -110,9 +110,9 @@ Own checks
 - Power at typical: standard cells idle 12.3% and 25% load 38.6% of full load (91.45 mW); the table gives the top's logic 21.53 mW, the SRAMs 78.74 mW (an estimate from their Liberty) and 170.20 mW in all.
 - Fault cases: ``scan_trunk_flop_at_end``, ``scan_flop_capturing``, ``scan_broken_link``, ``scan_flop_unchained``, ``deq_latency_late``, ``four_state_unknown_flag`` and ``macro_enable_stuck`` detected.
 
-When the session had to end, ``make signoff`` was still in its gate-level fault cases, at ``power_gates_open``. The cases after it (``trunk_gate_bypassed``, those of ``gatesim-faults-bench``, ``gatesim-faults-bist`` and ``gatesim-faults-power``), ``layout-checks`` and ``test-layout-checks`` did not run within it, and it has no end status.
+When this record was written, ``make signoff`` was still in its gate-level fault cases, at ``power_gates_open``. The cases after it (``bist_plant_wrong_bank``, ``power_table_without_breakdown`` and ``trunk_gate_bypassed``), ``layout-checks`` and ``test-layout-checks`` did not run within it, and it has no end status.
 
-The layout checks were also run by hand on the same build while ``make signoff`` was still in its gate-level checks, with ``LAYOUT_OUT`` and ``LAYOUT_PENDING`` pointing outside the clone, so that they wrote nothing that ``make`` reads or writes:
+The layout checks ran by hand on the same build while ``make signoff`` was still in its gate-level checks, with ``LAYOUT_OUT`` and ``LAYOUT_PENDING`` pointing outside the clone, so that they wrote nothing that ``make`` reads or writes:
 
 - Flat timing: passes, with setup +0.095 ns at slow and hold +0.030 ns at fast in ``func``, the banks' own paths +1.311 ns and +0.079 ns.
 - IR drop at 1.25 times full load: bank 0.188% (VDD) and 0.120% (VSS); top 0.297% and 0.335%, with the bank's own drop added 0.485% and 0.455%, limit 2%. The top's analysis spread 213.00 mW against 212.74 mW.

@@ -58,7 +58,7 @@ Closed:
 
 Open:
 
-- Main is not a release. Run 037's `make signoff` did not reach its end as one run in the session, the top's `signoff run --release` and `make handoff` were not run on main's layout, so the top's Liberty views, LEF and clock-skew report of this layout do not exist yet (`runs/037-trunk-slit.rst`, Not run).
+- Main is not a release. Run 037's `make signoff` did not reach its end as one run, the top's `signoff run --release` and `make handoff` were not run on main's layout, so the top's Liberty views, LEF and clock-skew report of this layout do not exist yet (`runs/037-trunk-slit.rst`, Not run).
 - The bench still misses these faults of the memory test (`doc/verification.rst`, Tests of the memory test sequencer): `STATUS.BIST_DONE` left set at a start (line 132 of `greta_mbist_seq` passes all 16 items), a failing test at the top's RTL, a core reset during a test, and the drain before the march, which no port shows.
 - The prefetch queue's refill wait after dequeues that held next-pointer port B, at most 4 cycles while both free lists hold cells and 5 while one is empty, rests on an assertion in every bench run, on the test `audit_cut_list_chase` and on seeds of run random (80 at release 1.0.2's RTL and at `921587d`'s, 40 at `501b87b`'s), not on a proof. None of the 40 seeds at `501b87b` reached a wait with one list empty, so only the directed test exercises the bound of 5.
 - The routed ECO places each buffer for a net over its slew or capacitance limit halfway between the driver and its loads' centre and does not time the two new nets before routing them; sign-off's electrical check judges them (28 of 28 in runs 036 and 037). In run 036 the flow's own final report counted antenna diodes as loads and listed a buffer with eight loads and four diodes at a fanout of 12 against 8; run 037's report was not read for it.
