@@ -40,7 +40,7 @@ The figures are from sign-off at the RTL frozen at ``3bf2152``, with the draw of
 
 A release judges the bank by its design bench alone, and sign-off reports that figure beside the one with both benches.
 
-In release 1.0.4's sign-off (run 036, at ``0c2472d``) the top's bench catches 27 of 30 mutants over all modules and 19 of 20 in control logic, and covers 98.2% of lines (1,317 of 1,341) and 96.0% of branches (532 of 554). The bank catches 29 of 30 and 16 of 20 with both benches, 27 of 30 (90.0%) and 15 of 20 (75.0%) with its design bench alone, which covers 98.8% of its lines and 94.1% of its branches (100% and 96.1% with both). The survivors of the top's bench, and of the bank's two benches together, are those of `Survivors`_; sign-off names no survivor of the bank's design bench alone.
+In release 1.0.4's sign-off (run 036, at ``0c2472d``) the top's bench catches 27 of 30 mutants over all modules and 19 of 20 in control logic, and covers 98.2% of lines (1,317 of 1,341) and 96.0% of branches (532 of 554). The bank catches 29 of 30 and 16 of 20 with both benches, 27 of 30 (90.0%) and 15 of 20 (75.0%) with its design bench alone, which covers 98.8% of its lines and 94.1% of its branches (100% and 96.1% with both). The survivors of the top's bench, and of the bank's two benches together, are those of `Survivors`_; sign-off names no survivor of the bank's design bench alone. Run 037's sign-off, at ``e563f41`` with the two phases of `Tests of the memory test sequencer`_, gives the same figures at both levels.
 
 Tests of the faults found by the protocol models
 ------------------------------------------------
