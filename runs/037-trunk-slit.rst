@@ -108,9 +108,9 @@ Own checks
 - Dequeue latency 7 cycles (limit 9). Macro enables: each of the 12 data macros enabled in exactly its 9,944 access cycles.
 - Memory test with planted faults: the bank's 3 SRAMs and 2 planted stuck bits, the top's 14 SRAMs and 4 planted stuck bits, each reported as expected. The top's clean run now includes ``bist_idle_quiet`` and ``bist_done_reset``.
 - Power at typical: standard cells idle 12.3% and 25% load 38.6% of full load (91.45 mW); the table gives the top's logic 21.53 mW, the SRAMs 78.74 mW (an estimate from their Liberty) and 170.20 mW in all.
-- Fault cases: ``scan_trunk_flop_at_end``, ``scan_flop_capturing``, ``scan_broken_link``, ``scan_flop_unchained``, ``deq_latency_late``, ``four_state_unknown_flag`` and ``macro_enable_stuck`` detected.
+- Fault cases: ``scan_trunk_flop_at_end``, ``scan_flop_capturing``, ``scan_broken_link``, ``scan_flop_unchained``, ``deq_latency_late``, ``four_state_unknown_flag``, ``macro_enable_stuck``, ``power_gates_open``, ``bist_plant_wrong_bank``, ``power_table_without_breakdown`` and ``trunk_gate_bypassed``, all detected.
 
-When this record was written, ``make signoff`` was still in its gate-level fault cases, at ``power_gates_open``. The cases after it (``bist_plant_wrong_bank``, ``power_table_without_breakdown`` and ``trunk_gate_bypassed``), ``layout-checks`` and ``test-layout-checks`` did not run within it, and it has no end status.
+When this record was written, ``make signoff`` had begun ``layout-checks`` (flat timing). Those checks and ``test-layout-checks`` did not end within it, and it has no end status.
 
 The layout checks ran by hand on the same build while ``make signoff`` was still in its gate-level checks, with ``LAYOUT_OUT`` and ``LAYOUT_PENDING`` pointing outside the clone, so that they wrote nothing that ``make`` reads or writes:
 
@@ -127,4 +127,4 @@ Not run
 -------
 
 - ``signoff run --release`` at the top, and ``make handoff``. The top's Liberty views, LEF and clock-skew report of this layout were therefore not written, and the skew that the pins tolerate is known only for release 1.0.4's layout (run 036).
-- The end of ``make signoff`` as one run, and with it the gate-level fault cases named above. The stage databases stay in the clone's ``build/``, so a further ``make signoff`` there runs no stage again.
+- The end of ``make signoff`` as one run, and with it its own run of the layout checks. The stage databases stay in the clone's ``build/``, so a further ``make signoff`` there runs no stage again.
