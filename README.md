@@ -53,7 +53,7 @@ Closed:
 - The top's trunk slits: 5 um since `31c360d`, with no TM2.bR item in run 037's top GDS, and the own check `topmetal2-space` with its fault case `topmetal2_narrow_slit` (both run by hand on run 037's build). Two one-line faults of `greta_mbist_seq` (line 143 inverted, line 116's reset of `bist_done` left out), each failing the new phases `bist_idle_quiet` and `bist_done_reset` of run bist.
 - The flow of both levels from RTL to GDS: scan stitching by Liberty scan definition, the bank trunk behind its gate, leaf nets split by span, estimates and routing timed at each corner's RC, antenna diodes at the banks' pins and at the top's SRAM inputs, two ECO rounds on the extracted database that repair timing and buffer nets over their slew or capacitance limit, and the hand-off views with the merged SPEF of each corner and the clock-skew report (`make handoff`).
 - Release 1.0.4's sign-off at both levels in one clean `make signoff` (run 036), with every own check passing on its final views: scan shift through the bank's 4 chains and the top's 20 (15,570 scan flops, the banks' included), four-state simulation, dequeue latency, macro enables, memory test with planted faults, standard-cell power with its breakdown and table, flat timing, IR drop with the power it spreads held to the table's, the floorplan and scan targets and the strict antenna deck at both levels; all 16 fault cases are detected, and the hand-off's 5.
-- Sign-off of main's layout at both levels in run 037, with every own check that ran passing on its final views. The gate-level checks and their 12 fault cases ran within `make signoff`, the layout checks and their 6 fault cases by hand on that build (`runs/037-trunk-slit.rst`, Own checks).
+- Sign-off of main's layout at both levels in run 037, with every own check that ran passing on its final views. The gate-level checks and 11 fault cases ran within `make signoff`, the layout checks and their 6 fault cases by hand on that build (`runs/037-trunk-slit.rst`, Own checks).
 - Release 1.0.3 (`921587d`, run 035), release 1.0.2 (`310f275`, run 034), release 1.0.1 (`5ccc48b`, run 030) and release 1.0 (`1c65521`, run 029) passed sign-off at both levels in clean runs of their own; runs 031 to 033, at the commits between release 1.0.1 and 1.0.2, failed or were stopped (`runs/031-clean-signoff.rst`, `runs/033-clean-signoff.rst`).
 
 Open:
